@@ -194,6 +194,10 @@ Top ports
      - lane edge
      - read data, ``BANK_READ_LATENCY`` (2) cycles after ``bank_mem_rd``
 
+The cluster takes its read data straight from the bank. The same bank
+output is wired to ``bank_mem_rdata``, from which the lane takes the data of
+host reads.
+
 Bank ``b`` uses bits ``[14b+13:14b]`` of the address buses, ``[64b+63:64b]``
 of the data buses, ``[8b+7:8b]`` of the byte enables and bit ``b`` of the
 strobes. A strobe and its address, data and enables are valid in the same
@@ -433,7 +437,8 @@ applies, in this order:
 
 A verified write (verify bit set) writes nothing unless its status is 0. An
 unverified write writes its ``length`` data bytes when its status is 0, 4 or
-6, and nothing for any other status. A read with a nonzero status reads
+6, and nothing for any other status. The exception is status 1: a write
+ended by a core-domain reset may have written any subset of its words. A read with a nonzero status reads
 nothing. A command with status 3, 2, 9 or 10 is not executed, but the rest
 of its packet is still taken in.
 
@@ -555,7 +560,8 @@ Schedule and slot window
 ------------------------
 
 The clk_core cycle in which ``sched_start`` is high is step 0, and the step
-advances by one each cycle, wrapping from ``SCHED_LENGTH - 1`` to 0. The
+advances by one each cycle, wrapping from ``SCHED_LENGTH - 1`` to 0. After a
+core-domain reset the step counts from 0 until the first ``sched_start``. The
 design's access of step ``s`` is presented on ``bank_cl_*`` in step ``s``.
 The top reads the slot model ahead of the step and sends each lane the
 occupancy of its banks for the coming steps. The window is only a forecast:
@@ -571,9 +577,10 @@ data aligned to the row (byte ``i`` of the row at ``stg_req_data[8i+7:8i]``)
 and ``stg_req_be`` marks the bytes of the command's range, so partial rows
 at either end write only those bytes. A read row has ``stg_req_write`` low
 and its response returns the whole row. Writes are posted: a write row is
-complete when it is accepted. The staging memory returns read responses in
-request order, and ``stg_rsp_ready`` is high except while the divided
-domain is in reset.
+complete when it is accepted. The staging memory must apply requests in the order
+it accepts them and return read responses in that order, so a read after a
+posted write to the same row sees the write. ``stg_rsp_ready`` is high
+except while the divided domain is in reset.
 
 Registers
 ---------
@@ -656,7 +663,10 @@ Resets
 ------
 
 Each reset input asserts asynchronously and is released inside the engine
-through a synchronizer in its own domain and two more registers. While a
+through a synchronizer in its own domain and two more registers. A port
+stops accepting transfers within four cycles of its own clock after its
+domain's reset input falls. ``host_phase`` and ``stg_phase`` are valid in
+every cycle outside a core-domain reset. While a
 domain is in reset its ports accept nothing: ``host_in_ready`` and
 ``host_out_valid`` are low in a divided-domain reset, ``stg_req_valid`` and
 ``stg_rsp_ready`` too, the AHB slave answers ERROR for that domain, and in

@@ -1,0 +1,199 @@
+Ratline-BDE design review
+=========================
+
+This table keeps every fault that the reviews of the plan showed with a
+concrete case, together with its severity, the fix now in the design and
+the test or run that covers it. Rows R1 to R10 come from the first review
+and rows S1 to S6 from the second. None of the covering tests or runs
+exists yet, so each is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Host write E1 to word W is picked for step *s*, and its same-word
+       successor E2 is released in the same update and picked for *s* + 1.
+       The design takes step *s*, so E1 retries after E2 has written, and W
+       ends with E1's older data.
+     - high
+     - A picked entry stays valid and blocks its same-word successors until
+       the registered merge outcome confirms its slot. Its dependency column
+       clears on commit and is set again on a retry. The loop stays one
+       cycle.
+     - Planned. Lane pipeline model with a lost slot. Bench
+       ``+test=same_word`` with two host writes and a read to one word while
+       the design takes the first slot.
+   * - R2
+     - A 256-byte verified write to 0x000 is released at beat 8 and reaches
+       lane 7 about 8 ``clk_div4`` cycles later. An 8-byte read of 0x0E0 in
+       the next packet reaches lane 7 first and returns the old word.
+     - medium
+     - Each lane gets one request stream in arrival order, so a read's words
+       for a lane wait behind every earlier released write's words for that
+       lane.
+     - Planned. Bench ``+test=order`` with a write and a read of one word in
+       back-to-back packets. Message model (order).
+   * - R3
+     - The SRAM has no write mask. When a 1 KiB read returns words 1 and 0
+       of one macro row in that order, writing word 0 destroys word 1, and
+       an 8-byte host write to the slot model changes half a row.
+     - medium
+     - Lanes return read words as aligned bank pairs, so every reply-buffer
+       write is a whole row. Host writes to the slot model are
+       read-modify-write in the three macro cycles of four that the window
+       leaves free.
+     - Planned. Bench ``+test=slot_model`` with an 8-byte write, read back
+       and window check. Bench ``+test=same_word`` with a 1 KiB read while
+       the design uses the banks.
+   * - R4
+     - A verified 8-byte write to a staging address with ``addr`` mod 32 = 8
+       writes a whole 32-byte row, because the request has no byte enables,
+       and corrupts bytes 0 to 7 and 16 to 31.
+     - medium
+     - ``stg_req_be[31:0]`` marks the bytes of the command's range on the
+       first and last rows.
+     - Planned. Bench ``+test=staging`` with unaligned writes of 1, 8 and 33
+       bytes, checked against the staging memory model.
+   * - R5
+     - A released write has two words queued in lane 5 when ``rst_core_n``
+       is asserted alone. The lane drops them, the entry's count for lane 5
+       stays at 2 and the entry is never freed, so after 32 such resets
+       ``host_in_ready`` stays low for good.
+     - high
+     - Every domain sends its reset state to its peers. The table ends each
+       entry with words in the lanes with status 1 and flips its generation
+       bit, late responses with the old generation are dropped, and the
+       crossbar and gearbox discard the words they hold.
+     - Planned. Bench ``+test=reset_core`` with writes and reads outstanding
+       and an access in the first cycle after release. Message model
+       (ownership, deadlock).
+   * - R6
+     - A read holds entry 0 and lane 2 holds one of its words. ``rst_div_n``
+       alone restarts the table, a new read takes entry 0, and lane 2 sends
+       the old word with tag 0, so the new reply carries old data with a
+       correct CRC.
+     - high
+     - The lane's core side flushes held responses and read entries while
+       ``rst_div2_n`` is asserted. ``host_up`` and ``stg_up`` are low during
+       the reset, and the host and staging memory drop outstanding responses
+       and part-sent packets meanwhile.
+     - Planned. Bench ``+test=reset_div`` with reads in flight to a lane and
+       to staging, then a new read in the first cycle after release.
+   * - R7
+     - ``rst_div_n`` alone clears the divided copies of the key and logical
+       address while the registers keep them, so the next correct packet is
+       rejected. An AHB read of a divided-domain register during that reset
+       never completes, and ``rst_fab_n`` alone after an odd number of
+       toggles makes the far side see a false request.
+     - high
+     - Both ends of each handshake take the other side's reset and clear
+       together. An access to a domain in reset ends at once with ERROR. The
+       configuration is sent again after a reset of either side, and
+       ``host_in_ready`` stays low until it is acknowledged.
+     - Planned. Bench ``+test=reset_core``, ``+test=reset_div`` and
+       ``+test=reset_fab`` with AHB traffic, then a correct packet and an
+       AHB read in the first cycle after release.
+   * - R8
+     - A 256-byte write packet has its data CRC at byte 272 and 20 bytes
+       after it. The CRC checks at beat 8 and the write would be released
+       before the extra bytes are seen.
+     - medium
+     - A write is released only when the data CRC checks and ``last`` and
+       ``bytes`` mark exactly the CRC byte. Otherwise it gets status 6 and
+       writes nothing.
+     - Planned. Bench ``+test=errors`` with one byte too many, one too few
+       and a bad data CRC, memory unchanged and status checked.
+   * - R9
+     - With insertion targets set at TT, a 595 ps tree is about 845 ps at
+       SS, and the 119 ps gap between the divided and core trees grows to
+       about 170 ps, so crossing pairs sized at TT miss 100 ps at SS.
+     - high
+     - Insertion targets are stated at SS and reported at TT and FF. The
+       skew limits (100 ps in a domain and at a crossing, 30 ps band at the
+       bank ports) hold at every corner.
+     - Planned. The project's clock report of insertion, skew and crossing
+       slack at SS, TT and FF, for both levels and flat.
+   * - R10
+     - With the slot-model SRAMs at the centre of the spine, about 1,850
+       horizontal tracks remain there for about 1,750 crossbar and staging
+       wires (95%), before the SRAM power stacks take M6 tracks.
+     - medium
+     - The slot-model SRAMs move to the east end past the last crossbar tap.
+       The window runs west with equal register stages to every lane, and
+       ``WINDOW_LEAD`` reads far enough ahead to cover them.
+     - Planned. Global-route congestion report and layout picture of the
+       first top placement. The floorplan check holds the SRAM positions.
+   * - S1
+     - After ``rst_div_n`` alone a lane still holds a write word of an old
+       transaction. The table has restarted, so the word's acknowledgement
+       is credited to the new transaction with that tag, which can then
+       reply before its own words are written.
+     - high
+     - While ``rst_div2_n`` is asserted the lane marks its surviving write
+       entries, picked ones too, as needing no response. They still commit
+       to the bank but return nothing. Read data still coming from the
+       banks is discarded.
+     - Planned. Bench ``+test=reset_div`` with writes in flight and new
+       writes on the same tags right after release. Message model
+       (ownership).
+   * - S2
+     - The plan held the divider at phase zero during a joint reset, which
+       stops ``clk_div2``. The lanes' divided side resets synchronously, so
+       it never clears, and the core side can leave reset with stale
+       entries still in the lanes.
+     - high
+     - The divider is cleared once at the start of a joint reset and then
+       runs. The core domain's internal reset is held until the divided
+       reset has reached and cleared every lane.
+     - Planned. Bench joint reset in mid-traffic, after which no stale
+       write reaches a bank (``+test=reset_div``).
+   * - S3
+     - After a core reset a cluster cannot tell when its lane takes strobes
+       again. A strobe presented too early is dropped and the design's
+       write is lost.
+     - high
+     - Each lane drives a registered ``clk_core`` output ``bank_up`` on its
+       bank edge, high only when it takes strobes. The top has
+       ``bank_up[7:0]``.
+     - Planned. Bench ``+test=reset_core`` with a cluster access in the
+       first cycle in which ``bank_up`` is high.
+   * - S4
+     - With a 1,000-step schedule the read-ahead runs on past step 999 and
+       forecasts steps that do not exist. A bank that is free only at step
+       3 is then never forecast free where step 3 really falls, and a host
+       access to it waits for ever.
+     - medium
+     - A ``SCHED_LENGTH`` register, and the read-ahead wraps at that length,
+       also inside a slot-model row when the length is not a multiple of
+       four.
+     - Planned. Bench ``+test=slot_model`` with a 1,000-step schedule and a
+       bank free only at step 3, and the same with a length that is not a
+       multiple of four (for example 1,002).
+   * - S5
+     - The top's IR analysis draws 3 mW for each SRAM but no current for the
+       eight lanes, so the 2% check at the top passes on a mesh that has not
+       been sized for them.
+     - high
+     - The top's sign-off configuration gets a ``bde_lane`` entry in
+       ``[power] macro_mw``, taken from the lane's power on the workload
+       run, and the mesh is sized for it.
+     - Planned. Static IR check of the routed top with that entry.
+   * - S6
+     - A reset synchronizer asserts its output asynchronously. Flops that
+       use it directly as a synchronous reset can take the assertion in
+       different cycles or go metastable, so for example a lane and the
+       transaction table can disagree on the cycle in which a core reset
+       began.
+     - medium
+     - Each reset synchronizer is followed by two ordinary flops in the same
+       domain, and every synchronous reset and reset-state signal comes
+       from the last one.
+     - Planned. Bench ``+test=reset_core``, ``+test=reset_div`` and
+       ``+test=reset_fab`` with the reset asserted at a random phase. The
+       sign-off crossing check of the reset paths.
