@@ -228,8 +228,8 @@ Scan
 
 Test holds ``scan_mode`` high. The ``clk_core`` pin then drives every flop
 at up to 100 MHz, with the divider bypassed. ``scan_en`` selects shift. The
-block has 72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``. Index
-8\ *k* + *j* is chain *j* of lane *k*, and indices 64 to 71 are the top's
+block has 80 chains on ``scan_in[79:0]`` and ``scan_out[79:0]``. Index
+8\ *k* + *j* is chain *j* of lane *k*, and indices 64 to 79 are the top's
 own. A chain holds at most 1,000 flops and stays inside one clock tree.
 The reset synchronizers and the divider are not on any chain. Only shift
 is timed in the block's constraints, and the block needs a power-on reset

@@ -67,12 +67,12 @@ Top ports
      - scan_clk
      - west
      - shift enable
-   * - ``scan_in[71:0]``, ``scan_out[71:0]``
+   * - ``scan_in[79:0]``, ``scan_out[79:0]``
      - in, out
-     - 72
+     - 80
      - scan_clk
      - west
-     - chains 0 to 63 are lane ``k`` chain ``j`` at index ``8k+j``; 64 to 71 are the top's own
+     - chains 0 to 63 are lane ``k`` chain ``j`` at index ``8k+j``; 64 to 79 are the top's own
    * - ``host_in_data[255:0]``
      - in
      - 256
@@ -686,6 +686,16 @@ are low, and the lanes ignore ``bank_cl_*``.
      - registers return to their reset values, which are then sent to the divided domain; until that is done ``host_in_ready`` is low
    * - ``rst_core_n`` with ``rst_div_n``
      - power-on: both domains start clean, the divided clocks keep running, and the core domain is released only after the divided reset has cleared every lane
+
+In a core-domain reset, an entry with words in the lanes is every released
+entry with a word not yet acknowledged, words still held in the crossbar
+included. The crossbar and the lanes' spine side discard every request word
+and response they hold as soon as they see the core reset, because the
+generation bit alone would let a response held across two core resets match
+again. In a divided-domain reset the lanes mark every word they hold as
+giving no response. A dropped write can still reach its bank after the
+reset, but always before any later access to its word, and a write ended
+with status 1 is never written after its reply.
 
 After each reset ends, an access in the first cycle in which the port shows
 ready (``host_in_ready``, ``bank_up``, ``ahb_hreadyout``) is taken.

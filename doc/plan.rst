@@ -529,10 +529,11 @@ Scan
 
 All flops are scan flops except the reset synchronizers and the divider.
 A chain stays inside one clock tree and holds at most 1,000 flops. Each
-lane has 8 chains for up to 8,000 flops, and the top has 8 more. That
-gives 8 x 8 + 8 = 72 chains, on ``scan_in[71:0]`` and ``scan_out[71:0]``,
-with lane *k* chain *j* at index 8\ *k* + *j* and the
-top's chains at 64 to 71. The chains are stitched by the layout flow, and
+lane has 8 chains for up to 8,000 flops. The top's own logic came out of
+its first synthesis with about 11,000 flops, mostly on ``clk_div2``, so it
+has 16 chains. That gives 8 x 8 + 16 = 80 chains, on ``scan_in[79:0]`` and
+``scan_out[79:0]``, with lane *k* chain *j* at index 8\ *k* + *j* and the
+top's chains at 64 to 79. The chains are stitched by the layout flow, and
 the RTL ties the scan outputs low. ``scan_en`` gets a buffer tree.
 
 Throughput

@@ -5,7 +5,7 @@ package bde_pkg;
   localparam int LANE_BANKS = 4;
   localparam int BANKS = LANES * LANE_BANKS;
   localparam int LANE_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 16;
   localparam int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
 
   // bank port
