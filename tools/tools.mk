@@ -7,3 +7,11 @@ ROUTER := laypnr -exit
 EQUIVALENCE := eqcheck
 VERILATOR := verilator
 VIEWER := openroad
+
+.PHONY: check-tools
+check-tools:
+	@for tool in poppy gatesyn laypnr eqcheck verilator signoff; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+include tools/synthesis.mk
