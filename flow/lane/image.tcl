@@ -1,0 +1,18 @@
+# Picture of the placed lane
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(LANE_BUILD)/placed.def
+
+# Cells, pins and straps, without rails or names
+set options {}
+foreach layer {M1 M2 V1 V2 V3 V4} {
+    lappend options -display_option [list Layers/$layer false]
+}
+foreach hidden {Instances/Physical/Welltap Instances/Physical/Endcap Misc/Instances/Names Misc/Instances/Pins} {
+    lappend options -display_option [list $hidden false]
+}
+save_image {*}$options -width 900 $::env(LANE_BUILD)/bde_lane_placed.png

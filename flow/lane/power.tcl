@@ -1,0 +1,18 @@
+# Lane power grid
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.12 -pitch 5.76 -offset 1.0
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.128 -pitch 5.76 -offset 1.0
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -1,0 +1,5 @@
+# Well taps
+
+tapcell -distance 20 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R

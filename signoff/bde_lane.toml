@@ -1,0 +1,59 @@
+include = "signoff/bde_lane.limits.toml"
+design = "designs/bde_lane.json"
+
+[files]
+synth = "build/bde_lane/synth.v"
+def = "build/bde_lane/final.def"
+gds = "build/bde_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bde_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bde_lane.shift.sdc"]
+
+# bank ports, as at the top
+[[timing.port]]
+name = "bank_*"
+modes = ["func"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# spine and divided reset: registered at both ends, 60% of clk_div2 outside
+[[timing.port]]
+name = ["spine_*", "rst_div2_n"]
+modes = ["func"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+
+# core reset and scan: 60% of clk_core outside
+[[timing.port]]
+name = ["rst_core_n", "scan_in*", "scan_out*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.5625]
+output_ns = [0.0, 0.5625]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# clock ports are driven harder than data ports
+[[timing.port]]
+name = ["clk_core", "clk_div2"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
