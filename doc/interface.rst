@@ -449,7 +449,9 @@ A reply is sent only when the command's reply bit is set. Replies leave in
 the order in which their commands arrived, each once its command is
 complete: a write when every byte has been written to its bank, the slot
 model or accepted by the staging port; a read when all of its data is in the
-reply buffer.
+reply buffer. A command refused with status 2, 3, 9 or 10 is complete at
+its header, so its reply may leave before the rest of its packet has been
+taken in.
 
 .. list-table::
    :header-rows: 1
