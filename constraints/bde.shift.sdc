@@ -1,0 +1,46 @@
+# bde, mode shift (ps, fF)
+
+# scan_clk
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Test mode: the muxes put clk_core on the divided and fabric trees and the
+# divider drives nothing.
+set_case_analysis 1 [get_ports scan_mode]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fab}]
+set_load 3.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ports
+# The tester drives and strobes every port at the scan clock. The outside
+# gets 40% of the cycle on each side, which leaves a fifth for a path from
+# an input straight to an output. clk_fab is left out because its mux is
+# closed in this mode.
+set scan [at_mean_arrival scan_clk]
+set inputs [get_ports -filter "direction == input" {scan_en scan_in[*] sched_start host_* stg_* ahb_* bank_*}]
+set outputs [all_outputs]
+set_input_delay {*}$scan -max 4000 $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max 4000 $outputs
+set_output_delay {*}$scan -min 0 $outputs
+
+# resets
+# The resets assert asynchronously and are released through synchronizers,
+# so each only needs to reach its synchronizers within one scan clock cycle,
+# with no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_div_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_div_n rst_fab_n}]
