@@ -22,6 +22,7 @@
     "rtl/top/bde_registers.sv",
     "rtl/top/bde_slot_model.sv",
     "rtl/top/bde.sv",
+    "rtl/top/bde_round_robin.sv",
     "rtl/top/bde_crc8.sv",
     "rtl/top/bde_crc8_rewind.sv",
     "rtl/top/bde_packet_parser.sv",
@@ -34,7 +35,6 @@
     "rtl/top/bde_reply_builder.sv",
     "rtl/top/bde_engine.sv"
   ],
-  "inc": [],
   "clocks": [
     {
       "port": "clk_core",
@@ -94,13 +94,10 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/bde_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "bde_lane"
   ],
-  "platform": "asap7",
   "flow": {
     "config": "flow/top/top.mk",
     "sdc": [
@@ -111,6 +108,10 @@
     "figure": "bench_div4_cycles_per_write",
     "claimed": null
   },
+  "inc": [],
+  "spec": "doc/interface.rst",
+  "model": "tb/bde_ref_pkg.sv",
+  "platform": "asap7",
   "lineage": {
     "kind": "own",
     "documents": []

@@ -12,7 +12,6 @@
     "rtl/lane/lane_response.sv",
     "rtl/lane/bde_lane.sv"
   ],
-  "inc": [],
   "clocks": [
     {
       "port": "clk_core",
@@ -51,6 +50,7 @@
       "rtl/top/bde_registers.sv",
       "rtl/top/bde_slot_model.sv",
       "rtl/top/bde.sv",
+      "rtl/top/bde_round_robin.sv",
       "rtl/top/bde_crc8.sv",
       "rtl/top/bde_crc8_rewind.sv",
       "rtl/top/bde_packet_parser.sv",
@@ -90,10 +90,7 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/bde_ref_pkg.sv",
   "macros": [],
-  "platform": "asap7",
   "flow": {
     "config": "flow/lane/lane.mk",
     "sdc": [
@@ -104,6 +101,10 @@
     "figure": null,
     "claimed": null
   },
+  "inc": [],
+  "spec": "doc/interface.rst",
+  "model": "tb/bde_ref_pkg.sv",
+  "platform": "asap7",
   "lineage": {
     "kind": "own",
     "documents": []
