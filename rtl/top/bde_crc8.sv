@@ -20,19 +20,20 @@ module bde_crc8 #(
   endfunction
 
   // Column j of the matrix is the CRC of input bit j alone, because the CRC
-  // is linear in the state and the data.
+  // is linear in the state and the data. Data byte b and state bit k both
+  // end as bit k advanced by one byte step per byte from b on, so each
+  // column comes from walking the bytes backwards, which keeps the
+  // elaboration-time loop short.
   function automatic logic [INPUTS-1:0] matrix_row(input logic [2:0] output_bit);
     logic [INPUTS-1:0] row;
-    logic [7:0]        crc;
-    logic [8*BYTES+7:0] unit;
-    for (int j = 0; j < INPUTS; j++) begin
-      unit = '0;
-      unit[j] = 1'b1;
-      crc = unit[7:0];
-      for (int b = 0; b < BYTES; b++) begin
-        crc = fold_byte(crc, unit[8 + 8*b +: 8]);
+    logic [7:0]        column;
+    for (int k = 0; k < 8; k++) begin
+      column = 8'h01 << k;
+      for (int b = BYTES - 1; b >= 0; b--) begin
+        column = fold_byte(column, 8'h00);
+        row[8 + 8*b + k] = column[output_bit];
       end
-      row[j] = crc[output_bit];
+      row[k] = column[output_bit];
     end
     return row;
   endfunction

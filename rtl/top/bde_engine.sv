@@ -126,6 +126,19 @@ module bde_engine
   logic [SOURCES*5-1:0] unit_count;
   logic [SOURCES*5-1:0] unit_tag;
 
+  // entry fields written to the reply buffer
+  logic         info_valid;
+  logic [4:0]   info_tag;
+  logic [81:0]  info_data;
+  logic         info_grant;
+
+  // entry fields read back by the dispatcher
+  logic         range_read;
+  logic [7:0]   range_row;
+  logic         range_half;
+  logic         range_granted;
+  logic [255:0] reply_read_data;
+
   bde_packet_parser u_parser (
     .clk_div4             (clk_div4),
     .div_reset            (div_reset),
@@ -140,6 +153,7 @@ module bde_engine
     .table_head           (table_head),
     .write_region_freed   (write_region_freed),
     .reply_region_freed   (reply_region_freed),
+    .info_busy            (info_valid),
     .alloc_valid          (alloc_valid),
     .alloc_tag            (alloc_tag),
     .alloc_tid            (alloc_tid),
@@ -166,33 +180,31 @@ module bde_engine
     .evt_command          (evt_command)
   );
 
+  // dispatcher offer
+  logic         offer_valid;
+  logic [1:0]   offer_space;
+  logic         offer_write;
+  logic [4:0]   offer_tag;
+  logic         offer_gen;
+  logic [32:0]  offer_row_address;
+  logic [1:0]   offer_pairs;
+  logic [31:0]  offer_be;
+  logic [255:0] offer_data;
+  logic [7:0]   offer_reply_row;
+  logic         offer_to_lanes;
+  logic         offer_to_staging;
+
   // dispatcher port of the table
   logic [4:0]   dispatch_index;
   logic         dispatch_released;
   logic         dispatch_done;
-  logic         dispatch_write;
   logic         dispatch_gen;
-  logic [1:0]   dispatch_space;
-  logic [2:0]   dispatch_region;
-  logic [32:0]  dispatch_row_address;
-  logic [5:0]   dispatch_rows;
-  logic [4:0]   dispatch_first_byte;
-  logic [4:0]   dispatch_last_byte;
-  logic         start_valid;
-  logic [4:0]   start_tag;
+  logic         sent_valid;
 
   // builder port of the table
   logic [4:0]   builder_index;
   logic         builder_done;
   logic [3:0]   builder_status;
-  logic [15:0]  builder_tid;
-  logic [7:0]   builder_initiator;
-  logic [5:0]   builder_instruction;
-  logic         builder_executing;
-  logic [2:0]   builder_region;
-  logic [4:0]   builder_first_byte;
-  logic [4:0]   builder_last_byte;
-  logic [5:0]   builder_rows;
 
   bde_transaction_table #(.SOURCES(SOURCES)) u_table (
     .clk_div2             (clk_div2),
@@ -221,30 +233,19 @@ module bde_engine
     .dispatch_index       (dispatch_index),
     .dispatch_released    (dispatch_released),
     .dispatch_done        (dispatch_done),
-    .dispatch_write       (dispatch_write),
     .dispatch_gen         (dispatch_gen),
-    .dispatch_space       (dispatch_space),
-    .dispatch_region      (dispatch_region),
-    .dispatch_row_address (dispatch_row_address),
-    .dispatch_rows        (dispatch_rows),
-    .dispatch_first_byte  (dispatch_first_byte),
-    .dispatch_last_byte   (dispatch_last_byte),
-    .start_valid          (start_valid),
-    .start_tag            (start_tag),
+    .sent_valid           (sent_valid),
+    .sent_tag             (offer_tag),
     .unit_count           (unit_count),
     .unit_tag             (unit_tag),
     .entry_gen            (entry_gen),
     .builder_index        (builder_index),
     .builder_done         (builder_done),
     .builder_status       (builder_status),
-    .builder_tid          (builder_tid),
-    .builder_initiator    (builder_initiator),
-    .builder_instruction  (builder_instruction),
-    .builder_executing    (builder_executing),
-    .builder_region       (builder_region),
-    .builder_first_byte   (builder_first_byte),
-    .builder_last_byte    (builder_last_byte),
-    .builder_rows         (builder_rows)
+    .info_valid           (info_valid),
+    .info_tag             (info_tag),
+    .info_data            (info_data),
+    .info_grant           (info_grant)
   );
 
   // write buffer
@@ -263,20 +264,6 @@ module bde_engine
     .read_data     (buffer_data)
   );
 
-  // dispatcher
-  logic         offer_valid;
-  logic [1:0]   offer_space;
-  logic         offer_write;
-  logic [4:0]   offer_tag;
-  logic         offer_gen;
-  logic [32:0]  offer_row_address;
-  logic [1:0]   offer_pairs;
-  logic [31:0]  offer_be;
-  logic [255:0] offer_data;
-  logic [7:0]   offer_reply_row;
-  logic         offer_to_lanes;
-  logic         offer_to_staging;
-
   bde_dispatcher u_dispatcher (
     .clk_div2             (clk_div2),
     .div_reset            (div_reset),
@@ -286,16 +273,13 @@ module bde_engine
     .dispatch_index       (dispatch_index),
     .dispatch_released    (dispatch_released),
     .dispatch_done        (dispatch_done),
-    .dispatch_write       (dispatch_write),
     .dispatch_gen         (dispatch_gen),
-    .dispatch_space       (dispatch_space),
-    .dispatch_region      (dispatch_region),
-    .dispatch_row_address (dispatch_row_address),
-    .dispatch_rows        (dispatch_rows),
-    .dispatch_first_byte  (dispatch_first_byte),
-    .dispatch_last_byte   (dispatch_last_byte),
-    .start_valid          (start_valid),
-    .start_tag            (start_tag),
+    .info_busy            (info_valid),
+    .range_read           (range_read),
+    .range_row            (range_row),
+    .range_half           (range_half),
+    .range_granted        (range_granted),
+    .range_data           (reply_read_data),
     .buffer_read          (buffer_read),
     .buffer_address       (buffer_address),
     .buffer_data          (buffer_data),
@@ -356,6 +340,8 @@ module bde_engine
   logic                 staging_write_valid;
   logic [7:0]           staging_write_row;
   logic [255:0]         staging_write_data;
+
+  assign sent_valid = offer_to_lanes && offer_space == SPACE_DESIGN;
 
   bde_lane_crossbar u_crossbar (
     .clk_div2          (clk_div2),
@@ -448,7 +434,6 @@ module bde_engine
   logic         reply_read_valid;
   logic [7:0]   reply_read_row;
   logic         reply_read_granted;
-  logic [255:0] reply_read_data;
 
   bde_reply_buffer u_reply_buffer (
     .clk_div2      (clk_div2),
@@ -467,6 +452,14 @@ module bde_engine
     .lane_row      (lane_write_row),
     .lane_data     (lane_write_data),
     .lane_grant    (lane_write_grant),
+    .info_valid    (info_valid),
+    .info_tag      (info_tag),
+    .info_data     (info_data),
+    .info_grant    (info_grant),
+    .range_read    (range_read),
+    .range_row     (range_row),
+    .range_half    (range_half),
+    .range_granted (range_granted),
     .read_valid    (reply_read_valid),
     .read_row      (reply_read_row),
     .read_granted  (reply_read_granted),
@@ -482,16 +475,9 @@ module bde_engine
     .builder_index       (builder_index),
     .builder_done        (builder_done),
     .builder_status      (builder_status),
-    .builder_tid         (builder_tid),
-    .builder_initiator   (builder_initiator),
-    .builder_instruction (builder_instruction),
-    .builder_executing   (builder_executing),
-    .builder_region      (builder_region),
-    .builder_first_byte  (builder_first_byte),
-    .builder_last_byte   (builder_last_byte),
-    .builder_rows        (builder_rows),
     .write_region_freed  (write_region_freed),
     .reply_region_freed  (reply_region_freed),
+    .info_busy           (info_valid),
     .read_valid          (reply_read_valid),
     .read_row            (reply_read_row),
     .read_granted        (reply_read_granted),

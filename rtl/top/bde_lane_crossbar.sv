@@ -1,11 +1,11 @@
-// Lane crossbar. Each lane, and the slot model as a ninth destination, has
-// one output register, and one shared pending register holds a second beat.
-// A row's first beat goes to its lane register and its second beat waits in
-// the pending register, so back-to-back rows to different lanes move one
-// beat a clk_div2 cycle. Every load decision uses register state only, and
-// the lanes' ready inputs just clear their output registers. Responses are
-// registered per lane, checked against the entry's generation, and read
-// data is handed to the reply buffer as whole macro rows.
+// Lane crossbar. Each lane has one output register, and one shared pending
+// register holds a second beat. A row's first beat goes to its lane register
+// and its second beat waits in the pending register, so back-to-back rows to
+// different lanes move one beat a clk_div2 cycle. The slot model takes its
+// requests from the pending register. Every load decision uses register
+// state only, and the lanes' ready inputs just clear their output registers.
+// Responses are registered per lane, checked against the entry's generation,
+// and read data is handed to the reply buffer as whole macro rows.
 module bde_lane_crossbar
   import bde_pkg::*;
 (
@@ -73,9 +73,7 @@ module bde_lane_crossbar
   output logic [9:0]             unit_tag
 );
 
-  localparam int DESTINATIONS = LANES + 1;
   localparam int SLOT = LANES;
-  localparam int SLOT_DEPTH = 4;
 
   typedef struct packed {
     logic         write;
@@ -114,41 +112,65 @@ module bde_lane_crossbar
   assign two_beats = &offer_pairs;
 
   // output registers
-  logic [DESTINATIONS-1:0] main_valid;
-  beat_t                   main_beat [DESTINATIONS];
-  logic [DESTINATIONS-1:0] main_done;
-  logic                    pending_valid;
-  logic [3:0]              pending_destination;
-  beat_t                   pending_beat;
+  logic [LANES-1:0] main_valid;
+  beat_t            main_beat [LANES];
+  logic [LANES-1:0] main_done;
+  logic             pending_valid;
+  logic [3:0]       pending_destination;
+  beat_t            pending_beat;
+  logic             pending_to_slot;
+  logic             slot_half;
+  logic             slot_push;
 
-  logic                    pending_moves;
-  logic                    pending_free;
-  logic                    main_open;
-  logic                    offer_allowed;
-  logic                    to_main;
-  logic                    to_pending;
-  beat_t                   pending_load;
+  logic             pending_moves;
+  logic             pending_free;
+  logic             main_open;
+  logic             offer_allowed;
+  logic             lane_taken;
+  logic             slot_place;
+  logic             slot_taken;
+  logic             to_main;
+  logic             to_pending;
+  beat_t            pending_load;
 
-  assign pending_moves = pending_valid && !main_valid[pending_destination];
+  assign pending_to_slot = pending_destination == 4'(SLOT);
+  assign pending_moves = pending_valid && !pending_to_slot && !main_valid[pending_destination[2:0]];
   assign pending_free = !pending_valid || pending_moves;
-  assign main_open = !main_valid[destination] && !(pending_valid && pending_destination == destination);
+  assign main_open = !main_valid[destination[2:0]] && !(pending_valid && pending_destination == destination);
 
   // Lane rows wait out a core reset, because the lanes drop what they get.
   assign offer_allowed = offer_valid && (offer_slot || (offer_lanes && !core_reset_div));
-  assign offer_taken = offer_allowed && (two_beats ? (main_open && pending_free) : (main_open || pending_free));
-  assign to_main = offer_taken && main_open;
-  assign to_pending = offer_taken && (two_beats || !main_open);
-  assign pending_load = two_beats ? beat_high : first_beat;
+  assign lane_taken = offer_allowed && !offer_slot && (two_beats ? (main_open && pending_free) : (main_open || pending_free));
 
-  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_main
+  // The slot model is served from the pending register alone. A slot row of
+  // two beats therefore takes two offers of the same row, which the
+  // dispatcher repeats until it is taken, and slot_half marks the first.
+  assign slot_place = offer_allowed && offer_slot && pending_free;
+  assign slot_taken = slot_place && (!two_beats || slot_half);
+
+  assign offer_taken = lane_taken || slot_taken;
+  assign to_main = lane_taken && main_open;
+  assign to_pending = (lane_taken && (two_beats || !main_open)) || slot_place;
+
+  assign pending_load = !two_beats ? first_beat : (offer_slot && !slot_half) ? beat_low : beat_high;
+
+  always_ff @(posedge clk_div2) begin
+    if (div_reset) begin
+      slot_half <= 1'b0;
+    end else if (slot_place && two_beats) begin
+      slot_half <= !slot_half;
+    end
+  end
+
+  for (genvar d = 0; d < LANES; d++) begin : g_main
     logic from_pending;
     logic from_offer;
 
-    assign from_pending = pending_moves && pending_destination == 4'(d);
-    assign from_offer = to_main && destination == 4'(d);
+    assign from_pending = pending_moves && pending_destination[2:0] == 3'(d);
+    assign from_offer = to_main && destination[2:0] == 3'(d);
 
     always_ff @(posedge clk_div2) begin
-      if (div_reset || (d < LANES && core_reset_div)) begin
+      if (div_reset || core_reset_div) begin
         main_valid[d] <= 1'b0;
       end else if (from_pending || from_offer) begin
         main_valid[d] <= 1'b1;
@@ -170,12 +192,12 @@ module bde_lane_crossbar
     if (div_reset) begin
       pending_valid <= 1'b0;
       pending_destination <= '0;
-    end else if (core_reset_div && pending_destination != 4'(SLOT)) begin
+    end else if (core_reset_div && !pending_to_slot) begin
       pending_valid <= 1'b0;
     end else if (to_pending) begin
       pending_valid <= 1'b1;
       pending_destination <= destination;
-    end else if (pending_moves) begin
+    end else if (pending_moves || slot_push) begin
       pending_valid <= 1'b0;
     end
   end
@@ -201,7 +223,9 @@ module bde_lane_crossbar
     assign lane_req_row[8*k +: 8] = main_beat[k].row;
   end
 
-  // slot model requests, one response each, in order
+  // slot model requests
+  // The slot model raises req_ready only when it has done the row, and
+  // takes no request until its response has gone, so one entry is enough.
   typedef struct packed {
     logic       write;
     logic       pair;
@@ -209,50 +233,38 @@ module bde_lane_crossbar
     logic [7:0] row;
   } slot_entry_t;
 
-  slot_entry_t slot_queue [SLOT_DEPTH];
-  logic [2:0]  slot_count;
-  logic [1:0]  slot_head;
-  logic [1:0]  slot_tail;
-  logic        slot_push;
-  logic        slot_pop;
   slot_entry_t slot_first;
+  logic        slot_held;
+  logic        slot_pop;
 
-  assign slot_req_valid = main_valid[SLOT] && slot_count != 3'(SLOT_DEPTH);
-  assign slot_req_write = main_beat[SLOT].write;
-  assign slot_req_row = {main_beat[SLOT].index[7:0], main_beat[SLOT].pair};
-  assign slot_req_be = main_beat[SLOT].be;
-  assign slot_req_data = main_beat[SLOT].data;
+  assign slot_req_valid = pending_valid && pending_to_slot && !slot_held;
+  assign slot_req_write = pending_beat.write;
+  assign slot_req_row = {pending_beat.index[7:0], pending_beat.pair};
+  assign slot_req_be = pending_beat.be;
+  assign slot_req_data = pending_beat.data;
   assign slot_push = slot_req_valid && slot_req_ready;
-  assign main_done[SLOT] = slot_push;
 
-  assign slot_first = slot_queue[slot_head];
-  assign slot_write_valid = slot_rsp_valid && !slot_first.write;
+  assign slot_write_valid = slot_held && slot_rsp_valid && !slot_first.write;
   assign slot_write_pair = slot_first.pair;
   assign slot_write_row = slot_first.row;
   assign slot_write_data = slot_rsp_data;
   assign slot_rsp_ready = slot_first.write || slot_write_grant;
-  assign slot_pop = slot_rsp_valid && slot_rsp_ready;
+  assign slot_pop = slot_held && slot_rsp_valid && slot_rsp_ready;
 
   always_ff @(posedge clk_div2) begin
     if (div_reset) begin
-      slot_count <= '0;
-      slot_head <= '0;
-      slot_tail <= '0;
-    end else begin
-      if (slot_push) begin
-        slot_tail <= slot_tail + 2'd1;
-      end
-      if (slot_pop) begin
-        slot_head <= slot_head + 2'd1;
-      end
-      slot_count <= slot_count + {2'b0, slot_push} - {2'b0, slot_pop};
+      slot_held <= 1'b0;
+    end else if (slot_push) begin
+      slot_held <= 1'b1;
+    end else if (slot_pop) begin
+      slot_held <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_div2) begin
     if (slot_push) begin
-      slot_queue[slot_tail] <= '{write: main_beat[SLOT].write, pair: main_beat[SLOT].pair,
-                                 tag: main_beat[SLOT].tag, row: main_beat[SLOT].row};
+      slot_first <= '{write: pending_beat.write, pair: pending_beat.pair,
+                      tag: pending_beat.tag, row: pending_beat.row};
     end
   end
 
@@ -286,18 +298,25 @@ module bde_lane_crossbar
     // The generation is compared one cycle after capture, from registers.
     assign capture = lane_rsp_valid[k] && ready;
     assign usable = held && checked && fresh && !core_reset_div;
-    assign dropped = held && checked && !(fresh && !core_reset_div);
+    assign dropped = held && checked && !fresh;
     assign consumed = dropped || returned[k];
     assign unit_ready[k] = usable && (write || written);
 
     // Ready comes from a register, so a lane gets one response in three
     // cycles, which is more than its share of any transaction.
+    // A core reset empties the register and keeps taking responses, so the
+    // lane drains and nothing held can match a later generation again.
     always_ff @(posedge clk_div2) begin
       if (div_reset) begin
         held <= 1'b0;
         checked <= 1'b0;
         written <= 1'b0;
         ready <= 1'b0;
+      end else if (core_reset_div) begin
+        held <= 1'b0;
+        checked <= 1'b0;
+        written <= 1'b0;
+        ready <= 1'b1;
       end else begin
         held <= (held && !consumed) || capture;
         checked <= held && !consumed;

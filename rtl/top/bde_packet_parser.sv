@@ -23,6 +23,7 @@ module bde_packet_parser
   input  logic [5:0]   table_head,
   input  logic [6:0]   write_region_freed,
   input  logic [6:0]   reply_region_freed,
+  input  logic         info_busy,
 
   output logic         alloc_valid,
   output logic [4:0]   alloc_tag,
@@ -132,8 +133,22 @@ module bde_packet_parser
     end
   end
 
-  assign host_in_ready = !div_reset && cfg_ready && !flush_block
-                         && (in_packet || (entry_ok && write_region_ok && reply_region_ok));
+  // The reset, cfg_ready and the table's write to the reply buffer are
+  // clk_div2 flops, so they are retimed into clk_div4 first to keep
+  // host_in_ready off clk_div2 paths. A packet starts only once the fields
+  // of the one before are in the reply buffer, because the alloc registers
+  // hold them until then.
+  logic port_open;
+  logic info_free;
+
+  always_ff @(posedge clk_div4) begin
+    port_open <= !div_reset && cfg_ready;
+    info_free <= !info_busy;
+  end
+
+  assign host_in_ready = port_open && !flush_block
+                         && (in_packet || (entry_ok && write_region_ok && reply_region_ok
+                                           && info_free && !pending_first && !alloc_valid));
   assign accept = host_in_valid && host_in_ready;
 
   // input register
@@ -163,11 +178,10 @@ module bde_packet_parser
     end
   end
 
+  // read only while beat_valid, so loaded every cycle
   always_ff @(posedge clk_div4) begin
-    if (accept) begin
-      beat_data <= host_in_data;
-      beat_bytes <= host_in_bytes;
-    end
+    beat_data <= host_in_data;
+    beat_bytes <= host_in_bytes;
   end
 
   // header fields of the first beat
@@ -303,7 +317,9 @@ module bde_packet_parser
   logic [511:0] window;
   logic [255:0] aligned;
 
-  assign window = flush_pending ? {256'b0, previous_data} : {beat_data, previous_data};
+  // In the flush cycle the upper half is not part of the packet, but those
+  // bytes lie past the last byte enable, so they are never used.
+  assign window = {beat_data, previous_data};
   assign aligned = 256'(window >> {current_shift, 3'b0});
 
   // row index of this beat
@@ -464,22 +480,28 @@ module bde_packet_parser
   end
 
   // entry fields
+  // The table takes them in the cycle after new_entry. Those that also go to
+  // the reply buffer are held until the next entry, and the rest are loaded
+  // every cycle.
   always_ff @(posedge clk_div4) begin
     if (new_entry) begin
       alloc_tag <= tail[4:0];
       alloc_tid <= header_tid;
       alloc_initiator <= header_initiator;
-      alloc_instruction <= header_instruction[5:0];
-      alloc_status <= header_status;
-      alloc_executing <= header_executing;
+      alloc_instruction[5:2] <= header_instruction[5:2];
       alloc_space <= header_space;
       alloc_region <= header_region;
-      alloc_units <= header_units;
       alloc_row_address <= header_address[37:5];
       alloc_rows <= span[10:5] + 6'd1;
       alloc_first_byte <= header_address[4:0];
       alloc_last_byte <= span[4:0];
     end
+    alloc_status <= header_status;
+    alloc_executing <= header_executing;
+    alloc_units <= header_units;
   end
+
+  // a header with other reply address lengths is discarded
+  assign alloc_instruction[1:0] = 2'b00;
 
 endmodule

@@ -1,9 +1,10 @@
-// Reply builder. We take the table's entries in order from its head, and
-// free each one once it is done and the last beat of its reply, if any, has
-// left on host_out. Read data sits in the buffer at its address alignment,
-// so a two-row window is shifted into packet position one beat a cycle. A
-// row read that the buffer does not grant, or that arrives while the output
-// is held, is simply read again.
+// Reply builder. We take the table's entries in order from its head, read
+// the entry's fixed fields from its row in the reply buffer, and free it once
+// it is done and the last beat of its reply, if any, has left on host_out.
+// Read data sits in the buffer at its address alignment, so each beat is
+// shifted into packet position from the row arriving from the buffer and the
+// row before it. A row read that the buffer does not grant, or that arrives
+// while the output is held, is simply read again.
 module bde_reply_builder
   import bde_pkg::*;
 (
@@ -16,17 +17,10 @@ module bde_reply_builder
   output logic [4:0]   builder_index,
   input  logic         builder_done,
   input  logic [3:0]   builder_status,
-  input  logic [15:0]  builder_tid,
-  input  logic [7:0]   builder_initiator,
-  input  logic [5:0]   builder_instruction,
-  input  logic         builder_executing,
-  input  logic [2:0]   builder_region,
-  input  logic [4:0]   builder_first_byte,
-  input  logic [4:0]   builder_last_byte,
-  input  logic [5:0]   builder_rows,
 
   output logic [6:0]   write_region_freed,
   output logic [6:0]   reply_region_freed,
+  input  logic         info_busy,
 
   output logic         read_valid,
   output logic [7:0]   read_row,
@@ -46,9 +40,6 @@ module bde_reply_builder
   logic         active;
   logic         draining;
   logic         write;
-  logic         executing;
-  logic         failed;
-  logic [2:0]   region;
   logic [7:0]   base;
   logic         has_data;
   logic [10:0]  length;
@@ -59,43 +50,70 @@ module bde_reply_builder
   logic [5:0]   last_bytes;
   logic [95:0]  header;
 
-  // The table runs on clk_div2, so its entry is taken into registers first
-  // and everything below starts from them. While a reply is sent we hold the
-  // next entry, which is the head once this one is freed.
-  logic [5:0]   snapshot_pointer;
+  // The table runs on clk_div2, so the head entry is taken into registers
+  // first, and everything about the reply is worked out from them. A done
+  // entry does not change, so they hold still while its reply is sent.
   logic [5:0]   snapshot_taken;
   logic         snapshot_present;
   logic         snapshot_done;
   logic [3:0]   snapshot_status;
-  logic [15:0]  snapshot_tid;
-  logic [7:0]   snapshot_initiator;
-  logic [5:0]   snapshot_instruction;
   logic         snapshot_executing;
+  logic         snapshot_write;
+  logic         snapshot_reply;
   logic [2:0]   snapshot_region;
-  logic [4:0]   snapshot_first_byte;
-  logic [4:0]   snapshot_last_byte;
-  logic [5:0]   snapshot_rows;
 
-  assign snapshot_pointer = active ? table_head + 6'd1 : table_head;
-  assign builder_index = snapshot_pointer[4:0];
+  assign builder_index = table_head[4:0];
 
   always_ff @(posedge clk_div4) begin
     if (div_reset) begin
       snapshot_present <= 1'b0;
     end else begin
-      snapshot_present <= snapshot_pointer != table_tail;
+      snapshot_present <= table_head != table_tail;
     end
-    snapshot_taken <= snapshot_pointer;
+    snapshot_taken <= table_head;
     snapshot_done <= builder_done;
     snapshot_status <= builder_status;
-    snapshot_tid <= builder_tid;
-    snapshot_initiator <= builder_initiator;
-    snapshot_instruction <= builder_instruction;
-    snapshot_executing <= builder_executing;
-    snapshot_region <= builder_region;
-    snapshot_first_byte <= builder_first_byte;
-    snapshot_last_byte <= builder_last_byte;
-    snapshot_rows <= builder_rows;
+  end
+
+  // Fixed fields of the head entry, read from the reply buffer once while
+  // no reply is being sent. They stay until the entry is freed.
+  logic         data_read;
+  logic         data_read_next;
+  logic         info_read;
+  logic [4:0]   info_entry;
+  logic [4:0]   loaded_entry;
+  logic         info_loaded;
+  logic         info_here;
+  logic         info_wanted;
+  logic [7:0]   info_row;
+  logic [15:0]  info_tid;
+  logic [7:0]   info_initiator;
+  logic         info_verify;
+  logic         info_increment;
+  logic [81:0]  info_word;
+  logic [4:0]   snapshot_first_byte;
+  logic [4:0]   snapshot_last_byte;
+  logic [5:0]   snapshot_rows;
+
+  assign info_here = info_loaded && loaded_entry == snapshot_taken[4:0];
+  assign info_wanted = snapshot_present && !info_here && !info_busy && !active
+                       && !(info_read && read_granted);
+  assign info_word = info_entry[0] ? read_data[128 +: 82] : read_data[81:0];
+
+  bde_reply_info_row u_info_row (
+    .tag (info_entry),
+    .row (info_row)
+  );
+
+  // Refused commands keep their header status, and no executing command
+  // ever takes one of those codes. Status 6 refuses a read at its header but
+  // only ends a write, which still holds its region.
+  always_comb begin
+    case (snapshot_status)
+      STATUS_UNSUPPORTED[3:0], STATUS_KEY[3:0], STATUS_VERIFY_OVERRUN[3:0], STATUS_NOT_AUTHORISED[3:0]: snapshot_executing = 1'b0;
+      STATUS_TOO_MUCH[3:0]: snapshot_executing = snapshot_write;
+      default: snapshot_executing = 1'b1;
+    endcase
   end
 
   // next entry
@@ -109,29 +127,29 @@ module bde_reply_builder
   logic [7:0]   write_crc;
   logic [7:0]   read_crc;
 
-  assign start = !active && snapshot_present && snapshot_taken == table_head && snapshot_done;
-  assign reply = snapshot_instruction[3];
+  assign start = !active && snapshot_present && snapshot_taken == table_head && snapshot_done && info_here;
+  assign reply = snapshot_reply;
 
   assign read_length = {snapshot_rows - 6'd1, 5'b0} + {6'b0, snapshot_last_byte} - {6'b0, snapshot_first_byte} + 11'd1;
-  assign start_length = (snapshot_status == STATUS_OK[3:0] && snapshot_executing && !snapshot_instruction[5])
+  assign start_length = (snapshot_status == STATUS_OK[3:0] && snapshot_executing && !snapshot_write)
                         ? read_length : 11'd0;
-  assign total = snapshot_instruction[5] ? 11'd8
+  assign total = snapshot_write ? 11'd8
                : start_length == 11'd0 ? 11'd12
                : start_length + 11'd13;
   assign total_last = total - 11'd1;
 
-  assign start_header[0] = snapshot_initiator;
+  assign start_header[0] = info_initiator;
   assign start_header[1] = 8'h01;
-  assign start_header[2] = {2'b00, snapshot_instruction};
+  assign start_header[2] = {2'b00, snapshot_write, info_verify, snapshot_reply, info_increment, 2'b00};
   assign start_header[3] = {4'b0, snapshot_status};
   assign start_header[4] = cfg_target_addr;
-  assign start_header[5] = snapshot_tid[15:8];
-  assign start_header[6] = snapshot_tid[7:0];
-  assign start_header[7] = snapshot_instruction[5] ? write_crc : 8'h00;
+  assign start_header[5] = info_tid[15:8];
+  assign start_header[6] = info_tid[7:0];
+  assign start_header[7] = snapshot_write ? write_crc : 8'h00;
   assign start_header[8] = 8'h00;
   assign start_header[9] = {5'b0, start_length[10:8]};
   assign start_header[10] = start_length[7:0];
-  assign start_header[11] = snapshot_instruction[5] ? 8'h00 : read_crc;
+  assign start_header[11] = snapshot_write ? 8'h00 : read_crc;
 
   bde_crc8 #(.BYTES(7)) u_write_header_crc (
     .crc_in  (8'h00),
@@ -140,25 +158,44 @@ module bde_reply_builder
     .crc_out (write_crc)
   );
 
-  bde_crc8 #(.BYTES(11)) u_read_header_crc (
-    .crc_in  (8'h00),
-    .data    ({start_header[10], start_header[9], start_header[8], 8'h00,
-               start_header[6], start_header[5], start_header[4], start_header[3],
-               start_header[2], start_header[1], start_header[0]}),
+  // bytes 7 to 10 of a read reply, folded on from the CRC of bytes 0 to 6
+  bde_crc8 #(.BYTES(4)) u_read_header_crc (
+    .crc_in  (write_crc),
+    .data    ({start_header[10], start_header[9], start_header[8], 8'h00}),
     .crc_out (read_crc)
   );
 
+  // reply of the head entry
+  assign write = snapshot_write;
+  assign base = {snapshot_region, 5'b0} + {3'b0, snapshot_region, 2'b0};
+  assign has_data = start_length != 11'd0;
+  assign length = start_length;
+  assign shift = snapshot_first_byte - 5'd12;
+  assign row_offset = snapshot_first_byte >= 5'd12;
+  assign rows = snapshot_rows;
+  assign last_beat = total_last[10:5];
+  assign last_bytes = {1'b0, total_last[4:0]} + 6'd1;
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      header[8*i +: 8] = start_header[i];
+    end
+  end
+
   // row window
-  logic [255:0] current_row;
+  // A beat is formed from the row that arrives in this cycle and the row
+  // before it, which is kept. A row that arrives while the output is held is
+  // simply read again.
   logic [255:0] previous_row;
   logic [5:0]   loaded;
   logic [5:0]   beat;
   logic         fetch_virtual;
   logic [5:0]   fetch_index;
-  logic [6:0]   rows_needed;
+  logic [6:0]   beat_row;
+  logic         row_here;
+  logic         row_needed;
   logic         window_ready;
   logic         produce;
-  logic         incoming;
   logic         shift_in;
   logic         finish;
   logic [5:0]   loaded_next;
@@ -168,38 +205,28 @@ module bde_reply_builder
   logic         output_free;
   logic         sent;
 
-  // The port is low from the first cycle of a divided reset.
-  assign host_out_valid = output_valid && !div_reset;
+  assign host_out_valid = output_valid;
   assign output_free = !output_valid || host_out_ready;
   assign sent = output_valid && host_out_ready;
 
-  assign rows_needed = {1'b0, beat} + {6'b0, row_offset} + 7'd1;
-  assign window_ready = !has_data || {1'b0, loaded} >= rows_needed;
+  assign beat_row = {1'b0, beat} + {6'b0, row_offset};
+  assign row_here = data_read ? read_granted : fetch_virtual;
+  assign row_needed = {1'b0, loaded} == beat_row;
+  assign window_ready = !has_data || (row_here && row_needed);
   assign produce = active && !draining && window_ready && output_free;
   assign finish = produce && beat == last_beat;
-  assign incoming = read_valid ? read_granted : fetch_virtual;
-  assign shift_in = active && has_data && (read_valid || fetch_virtual) && incoming && (produce || !window_ready);
+  assign shift_in = active && has_data && row_here && (!row_needed || produce);
   assign loaded_next = start ? 6'd0 : loaded + {5'b0, shift_in};
   assign beat_next = start ? 6'd0 : beat + {5'b0, produce};
 
   // Each row read is requested for the next cycle, for the row after the
-  // ones already in the window, until the last beat's rows are in.
+  // one last kept, until the last beat's rows are in.
   logic       active_next;
-  logic       has_data_next;
-  logic       row_offset_next;
-  logic [5:0] last_beat_next;
-  logic [5:0] rows_next;
-  logic [7:0] base_next;
   logic       fetch_next;
 
   assign active_next = start ? reply : (active && !(draining && sent));
-  assign has_data_next = start ? start_length != 11'd0 : has_data;
-  assign row_offset_next = start ? snapshot_first_byte >= 5'd12 : row_offset;
-  assign last_beat_next = start ? total_last[10:5] : last_beat;
-  assign rows_next = start ? snapshot_rows : rows;
-  assign base_next = start ? ({snapshot_region, 5'b0} + {3'b0, snapshot_region, 2'b0}) : base;
-  assign fetch_next = active_next && has_data_next
-                      && {1'b0, loaded_next} < {1'b0, last_beat_next} + {6'b0, row_offset_next} + 7'd1;
+  assign fetch_next = active_next && has_data
+                      && {1'b0, loaded_next} < {1'b0, last_beat} + {6'b0, row_offset} + 7'd1;
 
   // An entry with no reply is freed as soon as it is done, and one with a
   // reply when its last beat is taken from the output register.
@@ -210,10 +237,10 @@ module bde_reply_builder
   logic [2:0] retire_region;
 
   assign retire = (start && !reply) || (draining && sent);
-  assign retire_failed = start ? snapshot_status != STATUS_OK[3:0] : failed;
-  assign retire_executing = start ? snapshot_executing : executing;
-  assign retire_write = start ? snapshot_instruction[5] : write;
-  assign retire_region = start ? snapshot_region : region;
+  assign retire_failed = snapshot_status != STATUS_OK[3:0];
+  assign retire_executing = snapshot_executing;
+  assign retire_write = snapshot_write;
+  assign retire_region = snapshot_region;
 
   always_ff @(posedge clk_div4) begin
     if (div_reset) begin
@@ -222,7 +249,9 @@ module bde_reply_builder
       table_head <= '0;
       write_region_freed <= '0;
       reply_region_freed <= '0;
-      read_valid <= 1'b0;
+      data_read <= 1'b0;
+      info_read <= 1'b0;
+      info_loaded <= 1'b0;
       fetch_virtual <= 1'b0;
       loaded <= '0;
       beat <= '0;
@@ -232,8 +261,14 @@ module bde_reply_builder
       draining <= (draining && !sent) || finish;
       loaded <= loaded_next;
       beat <= beat_next;
-      read_valid <= fetch_next && loaded_next < rows_next;
-      fetch_virtual <= fetch_next && loaded_next >= rows_next;
+      data_read <= data_read_next;
+      info_read <= info_wanted && !data_read_next;
+      if (info_read && read_granted) begin
+        info_loaded <= 1'b1;
+      end else if (retire) begin
+        info_loaded <= 1'b0;
+      end
+      fetch_virtual <= fetch_next && loaded_next >= rows;
       fetch_index <= loaded_next;
       evt_error_reply <= 1'b0;
 
@@ -251,29 +286,22 @@ module bde_reply_builder
     end
   end
 
-  assign read_row = base + {2'b0, fetch_index};
+  assign data_read_next = fetch_next && loaded_next < rows;
+  assign read_valid = data_read || info_read;
+  assign read_row = info_read ? info_row : base + {2'b0, fetch_index};
 
   always_ff @(posedge clk_div4) begin
-    if (start) begin
-      write <= snapshot_instruction[5];
-      executing <= snapshot_executing;
-      failed <= snapshot_status != STATUS_OK[3:0];
-      region <= snapshot_region;
-      base <= base_next;
-      has_data <= has_data_next;
-      length <= start_length;
-      shift <= snapshot_first_byte - 5'd12;
-      row_offset <= row_offset_next;
-      rows <= rows_next;
-      last_beat <= last_beat_next;
-      last_bytes <= {1'b0, total_last[4:0]} + 6'd1;
-      for (int i = 0; i < 12; i++) begin
-        header[8*i +: 8] <= start_header[i];
-      end
+    info_entry <= snapshot_taken[4:0];
+    if (info_read && read_granted) begin
+      loaded_entry <= info_entry;
+      {snapshot_region, snapshot_write, snapshot_reply} <= info_word[81:77];
+      {snapshot_rows, snapshot_first_byte, snapshot_last_byte, info_verify, info_increment, info_initiator, info_tid} <= info_word[41:0];
     end
+  end
+
+  always_ff @(posedge clk_div4) begin
     if (shift_in) begin
-      previous_row <= current_row;
-      current_row <= read_valid ? read_data : '0;
+      previous_row <= read_data;
     end
   end
 
@@ -285,7 +313,7 @@ module bde_reply_builder
   logic [10:0]  data_end;
   logic [10:0]  crc_position;
 
-  assign window = {current_row, previous_row};
+  assign window = {read_data, previous_row};
   assign aligned = 256'(window >> {shift, 3'b0});
   assign beat_start = {beat, 5'b0};
   assign data_end = length + 11'd11;
@@ -354,8 +382,10 @@ module bde_reply_builder
   always_ff @(posedge clk_div4) begin
     if (div_reset) begin
       output_valid <= 1'b0;
+      host_out_last <= 1'b0;
     end else if (produce) begin
       output_valid <= 1'b1;
+      host_out_last <= beat == last_beat;
     end else if (host_out_ready) begin
       output_valid <= 1'b0;
     end
@@ -364,7 +394,6 @@ module bde_reply_builder
   always_ff @(posedge clk_div4) begin
     if (produce) begin
       host_out_data <= output_data;
-      host_out_last <= beat == last_beat;
       host_out_bytes <= beat == last_beat ? last_bytes : 6'd32;
       if (beat_has_data) begin
         crc_state <= crc_next;

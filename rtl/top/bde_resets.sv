@@ -143,8 +143,14 @@ module bde_resets
   assign lane_rst_div2_n = ~lane_div_last;
 
   // divided domain up, for the host and the staging memory
+  // host_up falls four clk_core cycles after div_reset, on or after the
+  // clk_div4 edge at which the host port registers take the reset. A beat
+  // that moves on that edge is then part of what the host drops.
+  logic host_down;
+
   always_ff @(posedge clk_core) begin
-    host_up <= !div_reset;
+    host_down <= div_lanes_first;
+    host_up <= !host_down;
     stg_up <= !div_reset;
   end
 

@@ -37,14 +37,15 @@ module bde_staging_port
   output logic [9:0]   unit_tag
 );
 
-  localparam int READS = 8;
+  localparam int READS = 4;
+  localparam int POINTER_BITS = $clog2(READS);
 
   // reads waiting for their response
   logic [4:0]  read_tag [READS];
   logic [7:0]  read_row [READS];
-  logic [2:0]  read_head;
-  logic [2:0]  read_tail;
-  logic [3:0]  read_count;
+  logic [POINTER_BITS-1:0] read_head;
+  logic [POINTER_BITS-1:0] read_tail;
+  logic [POINTER_BITS:0]   read_count;
   logic        read_push;
   logic        read_pop;
 
@@ -55,7 +56,7 @@ module bde_staging_port
   logic        request_done;
 
   assign offer_taken = offer_valid && offer_space == SPACE_STAGING && !request_valid
-                       && (offer_write || read_count != 4'(READS));
+                       && (offer_write || read_count != (POINTER_BITS+1)'(READS));
   assign stg_req_valid = request_valid && !div_reset;
   assign request_done = stg_req_valid && stg_req_ready;
   assign read_push = request_done && !stg_req_write;
@@ -63,8 +64,10 @@ module bde_staging_port
   always_ff @(posedge clk_div2) begin
     if (div_reset) begin
       request_valid <= 1'b0;
+      stg_req_write <= 1'b0;
     end else if (offer_taken) begin
       request_valid <= 1'b1;
+      stg_req_write <= offer_write;
     end else if (request_done) begin
       request_valid <= 1'b0;
     end
@@ -75,7 +78,6 @@ module bde_staging_port
       stg_req_data <= offer_data;
       stg_req_be <= offer_be;
       stg_req_addr <= offer_row_address;
-      stg_req_write <= offer_write;
       request_tag <= offer_tag;
       request_row <= offer_reply_row;
     end
@@ -95,10 +97,9 @@ module bde_staging_port
     end
   end
 
+  // used only in the cycle after it is loaded
   always_ff @(posedge clk_div2) begin
-    if (stg_rsp_valid) begin
-      response_data <= stg_rsp_data;
-    end
+    response_data <= stg_rsp_data;
   end
 
   assign read_pop = response_valid;
@@ -113,12 +114,12 @@ module bde_staging_port
       read_count <= '0;
     end else begin
       if (read_push) begin
-        read_tail <= read_tail + 3'd1;
+        read_tail <= read_tail + 1'b1;
       end
       if (read_pop) begin
-        read_head <= read_head + 3'd1;
+        read_head <= read_head + 1'b1;
       end
-      read_count <= read_count + {3'b0, read_push} - {3'b0, read_pop};
+      read_count <= read_count + (POINTER_BITS+1)'(read_push) - (POINTER_BITS+1)'(read_pop);
     end
   end
 

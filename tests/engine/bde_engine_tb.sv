@@ -750,6 +750,27 @@ module bde_engine_tb;
       end
     end
 
+    // A core reset ends the entry whose row waits in the crossbar with
+    // status 1, but the read loaded behind it has sent nothing and still
+    // completes.
+    lane_ready_percent = 0;
+    block.delete();
+    for (int i = 0; i < 32; i++) begin
+      block.push_back(8'($urandom));
+    end
+    command(1'b1, 1'b0, 40'h00_0000_D000, 32, block, 0, 1'b0, 8'h00, 8'd1);
+    command(1'b0, 1'b0, 40'h00_0000_D100, 8, no_data);
+    @(negedge clk_div4);
+    host_in_valid = 1'b0;
+    repeat (40) @(posedge clk_div2);
+    core_reset <= 1'b1;
+    core_reset_div <= 1'b1;
+    repeat (6) @(posedge clk_div2);
+    core_reset <= 1'b0;
+    core_reset_div <= 1'b0;
+    lane_ready_percent = 100;
+    settle();
+
     $display("%0d replies checked", checked);
     if (checked < 100) begin
       $error("too few replies");
