@@ -4,8 +4,8 @@ Ratline-BDE design review
 This table keeps every fault that the reviews of the plan showed with a
 concrete case, together with its severity, the fix now in the design and
 the test or run that covers it. Rows R1 to R10 come from the first review
-and rows S1 to S6 from the second. None of the covering tests or runs
-exists yet, so each is marked as planned.
+and rows S1 to S6 from the second. A row whose covering run has not been
+made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,10 @@ exists yet, so each is marked as planned.
        the registered merge outcome confirms its slot. Its dependency column
        clears on commit and is set again on a retry. The loop stays one
        cycle.
-     - Planned. Lane pipeline model with a lost slot. Bench
-       ``+test=same_word`` with two host writes and a read to one word while
-       the design takes the first slot.
+     - Bench ``+test=same_word`` (two host writes and a read to one word
+       while the design takes the first slot, repeated). Lane pipeline model
+       (order), whose fault run with the column cleared at the pick is
+       caught. Lane unit bench (100 such sets with 40% of slots taken).
    * - R2
      - A 256-byte verified write to 0x000 is released at beat 8 and reaches
        lane 7 about 8 ``clk_div4`` cycles later. An 8-byte read of 0x0E0 in
@@ -37,8 +38,9 @@ exists yet, so each is marked as planned.
      - Each lane gets one request stream in arrival order, so a read's words
        for a lane wait behind every earlier released write's words for that
        lane.
-     - Planned. Bench ``+test=order`` with a write and a read of one word in
-       back-to-back packets. Message model (order).
+     - Bench ``+test=basic`` and ``+test=order`` (a 256-byte write, then an
+       8-byte read of its last lane in the next packet). Message model
+       (order), whose fault run with the read released early is caught.
    * - R3
      - The SRAM has no write mask. When a 1 KiB read returns words 1 and 0
        of one macro row in that order, writing word 0 destroys word 1, and
@@ -48,9 +50,10 @@ exists yet, so each is marked as planned.
        write is a whole row. Host writes to the slot model are
        read-modify-write in the three macro cycles of four that the window
        leaves free.
-     - Planned. Bench ``+test=slot_model`` with an 8-byte write, read back
-       and window check. Bench ``+test=same_word`` with a 1 KiB read while
-       the design uses the banks.
+     - Bench ``+test=basic`` (8-byte slot-model write read back, 1 KiB
+       read), ``+test=order`` (whole reads under design traffic) and
+       ``+test=slot_model`` (8-byte writes that move a free step, then the
+       window).
    * - R4
      - A verified 8-byte write to a staging address with ``addr`` mod 32 = 8
        writes a whole 32-byte row, because the request has no byte enables,
@@ -58,8 +61,9 @@ exists yet, so each is marked as planned.
      - medium
      - ``stg_req_be[31:0]`` marks the bytes of the command's range on the
        first and last rows.
-     - Planned. Bench ``+test=staging`` with unaligned writes of 1, 8 and 33
-       bytes, checked against the staging memory model.
+     - Bench ``+test=basic`` and ``+test=staging`` (unaligned writes of 1, 8
+       and 33 bytes, read back around them, against the staging memory
+       model).
    * - R5
      - A released write has two words queued in lane 5 when ``rst_core_n``
        is asserted alone. The lane drops them, the entry's count for lane 5
@@ -70,9 +74,9 @@ exists yet, so each is marked as planned.
        entry with words in the lanes with status 1 and flips its generation
        bit, late responses with the old generation are dropped, and the
        crossbar and gearbox discard the words they hold.
-     - Planned. Bench ``+test=reset_core`` with writes and reads outstanding
-       and an access in the first cycle after release. Message model
-       (ownership, deadlock).
+     - Bench ``+test=reset_core`` (writes and reads outstanding, an access
+       in the first cycle after release). Message model (deadlock), whose
+       fault run with no entry ended is caught.
    * - R6
      - A read holds entry 0 and lane 2 holds one of its words. ``rst_div_n``
        alone restarts the table, a new read takes entry 0, and lane 2 sends
@@ -83,8 +87,8 @@ exists yet, so each is marked as planned.
        ``rst_div2_n`` is asserted. ``host_up`` and ``stg_up`` are low during
        the reset, and the host and staging memory drop outstanding responses
        and part-sent packets meanwhile.
-     - Planned. Bench ``+test=reset_div`` with reads in flight to a lane and
-       to staging, then a new read in the first cycle after release.
+     - Bench ``+test=reset_div`` (reads in flight to the lanes and to
+       staging, a new read in the first cycle after release).
    * - R7
      - ``rst_div_n`` alone clears the divided copies of the key and logical
        address while the registers keep them, so the next correct packet is
@@ -96,9 +100,10 @@ exists yet, so each is marked as planned.
        together. An access to a domain in reset ends at once with ERROR. The
        configuration is sent again after a reset of either side, and
        ``host_in_ready`` stays low until it is acknowledged.
-     - Planned. Bench ``+test=reset_core``, ``+test=reset_div`` and
-       ``+test=reset_fab`` with AHB traffic, then a correct packet and an
-       AHB read in the first cycle after release.
+     - Bench ``+test=reset_core``, ``+test=reset_div`` and
+       ``+test=reset_fab`` (AHB traffic, then a correct packet and an AHB
+       read in the first cycle after release). Infra unit bench (ERROR
+       during each reset, configuration sent again).
    * - R8
      - A 256-byte write packet has its data CRC at byte 272 and 20 bytes
        after it. The CRC checks at beat 8 and the write would be released
@@ -107,8 +112,8 @@ exists yet, so each is marked as planned.
      - A write is released only when the data CRC checks and ``last`` and
        ``bytes`` mark exactly the CRC byte. Otherwise it gets status 6 and
        writes nothing.
-     - Planned. Bench ``+test=errors`` with one byte too many, one too few
-       and a bad data CRC, memory unchanged and status checked.
+     - Bench ``+test=errors`` (one byte too many, one too few, a bad data
+       CRC; memory unchanged and status checked).
    * - R9
      - With insertion targets set at TT, a 595 ps tree is about 845 ps at
        SS, and the 119 ps gap between the divided and core trees grows to
@@ -117,8 +122,9 @@ exists yet, so each is marked as planned.
      - Insertion targets are stated at SS and reported at TT and FF. The
        skew limits (100 ps in a domain and at a crossing, 30 ps band at the
        bank ports) hold at every corner.
-     - Planned. The project's clock report of insertion, skew and crossing
-       slack at SS, TT and FF, for both levels and flat.
+     - The project's clock report (``scripts/clock_report.tcl``) at SS, TT
+       and FF on the routed lane, recorded in ``runs/``. The top's report
+       waits for its clock tree.
    * - R10
      - With the slot-model SRAMs at the centre of the spine, about 1,850
        horizontal tracks remain there for about 1,750 crossbar and staging
@@ -127,8 +133,8 @@ exists yet, so each is marked as planned.
      - The slot-model SRAMs move to the east end past the last crossbar tap.
        The window runs west with equal register stages to every lane, and
        ``WINDOW_LEAD`` reads far enough ahead to cover them.
-     - Planned. Global-route congestion report and layout picture of the
-       first top placement. The floorplan check holds the SRAM positions.
+     - Global route of the first top placement (15.3% use, overflow 2 on M6
+       over one SRAM) and its picture, recorded in ``runs/``.
    * - S1
      - After ``rst_div_n`` alone a lane still holds a write word of an old
        transaction. The table has restarted, so the word's acknowledgement
@@ -139,9 +145,10 @@ exists yet, so each is marked as planned.
        entries, picked ones too, as needing no response. They still commit
        to the bank but return nothing. Read data still coming from the
        banks is discarded.
-     - Planned. Bench ``+test=reset_div`` with writes in flight and new
-       writes on the same tags right after release. Message model
-       (ownership).
+     - Bench ``+test=reset_div`` (writes in flight, new writes right after
+       release). Message model (ownership), whose fault run with the lanes
+       answering across the reset is caught. Lane unit bench (held writes
+       commit silently).
    * - S2
      - The plan held the divider at phase zero during a joint reset, which
        stops ``clk_div2``. The lanes' divided side resets synchronously, so
@@ -151,8 +158,10 @@ exists yet, so each is marked as planned.
      - The divider is cleared once at the start of a joint reset and then
        runs. The core domain's internal reset is held until the divided
        reset has reached and cleared every lane.
-     - Planned. Bench joint reset in mid-traffic, after which no stale
-       write reaches a bank (``+test=reset_div``).
+     - Infra unit bench (joint reset in traffic: the divided clocks keep
+       running, the lanes' core reset is released after the divided one and
+       in the same cycle for all lanes). Message model fault run with the
+       core released early is caught.
    * - S3
      - After a core reset a cluster cannot tell when its lane takes strobes
        again. A strobe presented too early is dropped and the design's
@@ -161,8 +170,8 @@ exists yet, so each is marked as planned.
      - Each lane drives a registered ``clk_core`` output ``bank_up`` on its
        bank edge, high only when it takes strobes. The top has
        ``bank_up[7:0]``.
-     - Planned. Bench ``+test=reset_core`` with a cluster access in the
-       first cycle in which ``bank_up`` is high.
+     - Bench ``+test=reset_core`` (the clusters start in the first cycle in
+       which ``bank_up`` is high). Lane unit bench.
    * - S4
      - With a 1,000-step schedule the read-ahead runs on past step 999 and
        forecasts steps that do not exist. A bank that is free only at step
@@ -172,9 +181,10 @@ exists yet, so each is marked as planned.
      - A ``SCHED_LENGTH`` register, and the read-ahead wraps at that length,
        also inside a slot-model row when the length is not a multiple of
        four.
-     - Planned. Bench ``+test=slot_model`` with a 1,000-step schedule and a
-       bank free only at step 3, and the same with a length that is not a
-       multiple of four (for example 1,002).
+     - Bench ``+test=slot_model`` (a 1,000-step schedule with a bank free
+       only at step 3). Slot-model unit bench (the window checked at every
+       length from 1 to 48 and at 63, 65, 100, 127, 1,000 and 2,047). The
+       top bench has no length that is not a multiple of four.
    * - S5
      - The top's IR analysis draws 3 mW for each SRAM but no current for the
        eight lanes, so the 2% check at the top passes on a mesh that has not
@@ -183,7 +193,7 @@ exists yet, so each is marked as planned.
      - The top's sign-off configuration gets a ``bde_lane`` entry in
        ``[power] macro_mw``, taken from the lane's power on the workload
        run, and the mesh is sized for it.
-     - Planned. Static IR check of the routed top with that entry.
+     - Static IR check of the routed top with that entry, not run yet.
    * - S6
      - A reset synchronizer asserts its output asynchronously. Flops that
        use it directly as a synchronous reset can take the assertion in
@@ -194,6 +204,6 @@ exists yet, so each is marked as planned.
      - Each reset synchronizer is followed by two ordinary flops in the same
        domain, and every synchronous reset and reset-state signal comes
        from the last one.
-     - Planned. Bench ``+test=reset_core``, ``+test=reset_div`` and
-       ``+test=reset_fab`` with the reset asserted at a random phase. The
-       sign-off crossing check of the reset paths.
+     - Bench ``+test=reset_core``, ``+test=reset_div`` and
+       ``+test=reset_fab``. Sign-off crossing check of the reset paths, run
+       on the lane; the top's waits for its routed run.
