@@ -371,10 +371,15 @@ module bde_reply_builder
 
   assign crc_value = beat_has_data ? crc_rewound : crc_base;
 
+  // A byte loop rather than a variable part-select, because the flattened
+  // form of the part-select is a negative-offset select that Verilator reads
+  // wrongly.
   always_comb begin
     output_data = beat_data;
-    if (beat_crc_here) begin
-      output_data[8*crc_position[4:0] +: 8] = crc_value;
+    for (int b = 0; b < 32; b++) begin
+      if (beat_crc_here && crc_position[4:0] == 5'(b)) begin
+        output_data[8*b +: 8] = crc_value;
+      end
     end
   end
 
