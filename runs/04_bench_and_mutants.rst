@@ -26,3 +26,25 @@ modules give the right matrices when read alone, so the cause lies in how
 the flattened design is simulated, not in the CRC arithmetic. The
 investigation is recorded with its fix once it is found. Until then the
 mutant check stays open.
+
+The cause was one statement of the reply builder,
+``output_data[8*crc_position[4:0] +: 8] = crc_value``. Flattened, it becomes
+a select with a negative offset (``crc_value[-offset +: 256]``), which the
+standard fills from the in-range bits and which the simulator evaluates that
+way. Verilator 5.046 ignores the negative offset and always takes the byte
+at bit 0, so the CRC byte landed right only when it fell at byte 0 of a
+beat. Its only sign was an ignored ``SELRANGE`` warning. The statement is
+now a loop over the 32 byte positions, and the flattened design passes all
+twelve runs with the same reply stream as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, twelve runs in the mutant check's build
+     - Result
+   * - flattened, before
+     - all fail, 8 to 105 errors each, every one a CRC byte read as 00
+   * - flattened, select rewritten by hand
+     - all pass
+   * - RTL with the loop, flattened
+     - all pass, no ``SELRANGE`` warning
