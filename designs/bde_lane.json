@@ -59,6 +59,7 @@
       "rtl/top/bde_dispatcher.sv",
       "rtl/top/bde_lane_crossbar.sv",
       "rtl/top/bde_staging_port.sv",
+      "rtl/top/bde_reply_info_row.sv",
       "rtl/top/bde_reply_buffer.sv",
       "rtl/top/bde_reply_builder.sv",
       "rtl/top/bde_engine.sv",
