@@ -73,3 +73,6 @@ $(LANE_BUILD)/equiv.stamp: $(LANE_BUILD)/global_place.odb FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# layout steps with the router's own commands
+include tools/layout.mk
