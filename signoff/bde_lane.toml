@@ -1,6 +1,10 @@
 include = "signoff/bde_lane.limits.toml"
 design = "designs/bde_lane.json"
 
+# The top divides clk_div2 from clk_core with rising edges aligned, so the
+# gearbox crossings are timed as synchronous paths.
+related_clocks = [["clk_core", "clk_div2"]]
+
 [files]
 synth = "build/bde_lane/synth.v"
 def = "build/bde_lane/final.def"

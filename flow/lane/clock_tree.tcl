@@ -1,0 +1,90 @@
+# Lane clock tree stage
+
+set build $::env(LANE_BUILD)
+read_db $build/placed.odb
+source [file dirname [info script]]/setup.tcl
+read_sdc $::env(LANE_SDC)
+set_routing_layers -signal M1-M6
+
+# tree
+# The platform prices clock wires at 51 ohm/um, but the trunks go on M5 at
+# 19, so the estimate would build a slower tree than the one routed.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_skew 30
+estimate_parasitics -placement
+
+# crossing registers
+# The top brings clk_div2 to the lane pin 119 ps after clk_core, more than a
+# crossing pair may be apart. The clk_core flops of the gearbox crossings
+# therefore sit behind two more buffers on their leaf nets, which clock them
+# about 50 ps after the rest of their domain.
+set core_clocks [all_registers -clock clk_core -edge_triggered -clock_pins]
+set core_crossing {}
+foreach path [find_timing_paths -from [all_registers -clock clk_div2] -to [all_registers -clock clk_core] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    dict set core_crossing [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK 1
+}
+set ends {}
+foreach path [find_timing_paths -from [all_registers -clock clk_core] -to [all_registers -clock clk_div2] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+}
+foreach pin [get_fanin -to $ends -startpoints_only] {
+    if {[lsearch -exact $core_clocks $pin] >= 0} {
+        dict set core_crossing [get_full_name $pin] 1
+    }
+}
+
+# Registers on port paths must stay within 5% of the period of the mean
+# arrival, so the crossing flops among them get one buffer only.
+set port_registers {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]]/CLK 1
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    dict set port_registers [get_full_name $pin] 1
+}
+set groups {}
+foreach name [dict keys $core_crossing] {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    set kind [expr {[dict exists $port_registers $name] ? "port" : "inner"}]
+    dict lappend groups [list $net $kind] $name
+}
+puts "crossing: [dict size $core_crossing] clk_core flops in [dict size $groups] groups"
+set index 0
+dict for {group names} $groups {
+    set cells [expr {[lindex $group 1] eq "port" ? {BUFx2_ASAP7_75t_R} : {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R}}]
+    foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \
+            -buffer_name crossing_delay_$index -net_name crossing_clock_$index
+        incr index
+    }
+}
+
+# root delay
+# The lane's own insertion is brought to about 275 ps on clk_core and 240 ps on
+# clk_div2 with buffers between each clock pin and its tree. Each chain climbs
+# straight north from its pin, because its wires carry the tree's double spacing
+# and the pin edge is already full of spine wires running east and west.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach {clock count} {clk_core 4 clk_div2 5} {
+    set pin [[$block findBTerm $clock] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set y [expr {3.0 + 1.5 * ($count - $stage)}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $clock] -location [list $x $y] \
+            -buffer_name ${clock}_root_$stage -net_name ${clock}_root_$stage
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
+# save
+write_db $build/clock_tree.odb
+write_def $build/clock_tree.def
