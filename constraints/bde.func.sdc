@@ -21,6 +21,9 @@ create_generated_clock -name clk_div2 -source [get_pins u_clocks.u_divider.u_div
   -master_clock clk_div2_gate -edges {1 2 5} [get_pins u_clocks.u_divider.u_div2_buffer/Y]
 create_generated_clock -name clk_div4 -source [get_pins u_clocks.u_divider.u_div4_gate/Y] \
   -master_clock clk_div4_gate -edges {1 2 9} [get_pins u_clocks.u_divider.u_div4_buffer/Y]
+# The gate clocks clock no register, but they carry clk_core's uncertainty.
+set_clock_uncertainty -setup 28.125 [get_clocks {clk_div2_gate clk_div4_gate}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_div2_gate clk_div4_gate}]
 set_clock_uncertainty -setup 56.25 [get_clocks clk_div2]
 set_clock_uncertainty -hold 8 [get_clocks clk_div2]
 set_clock_uncertainty -setup 112.5 [get_clocks clk_div4]

@@ -54,8 +54,10 @@ for {set k 0} {$k < 8} {incr k} {
 # write and reply buffers are at the west end, 36 um in from the edge so
 # that the parser and the reply builder fit in front of them, and the two
 # of the slot model at the east end, past the last crossbar tap, so that
-# only the staging buses run by them. Each faces its pins west, with a
-# 12 um channel in front for its registers and hold buffers.
+# only the staging buses run by them. Each faces its pins west, with an
+# 18 um channel in front for its registers and hold buffers. With 12 um the
+# west channels overflowed in global routing, because the lanes' spine
+# nets also run down through them.
 set host_srams {}
 set slot_srams {}
 foreach inst [$block getInsts] {
@@ -72,7 +74,7 @@ if {[llength $host_srams] != 4 || [llength $slot_srams] != 2} {
 set sram_master [[$block findInst [lindex $slot_srams 0]] getMaster]
 set sram_width [expr {[$sram_master getWidth] / 1000.0}]
 set sram_height [expr {[$sram_master getHeight] / 1000.0}]
-set sram_channel 12.0
+set sram_channel 18.0
 set sram_pitch [expr {ceil(($sram_width + $sram_channel) / $grid) * $grid}]
 set sram_y [expr {round(($die_height - $sram_height) / 2 / 2.16) * 2.16}]
 set x [on_grid 36.0]

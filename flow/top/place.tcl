@@ -17,9 +17,10 @@ foreach bterm [$block getBTerms] {
     lappend bank_nets [[$bterm getNet] getName]
   }
 }
+# The nets stay untouched through repair as well, because a cell on one
+# would have to be wired back to a pin on the die edge under the lane.
 set_dont_touch [get_nets $bank_nets]
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-unset_dont_touch [get_nets $bank_nets]
 
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.6

@@ -10,8 +10,26 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(LANE_LEF)
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# One corner from LIB_FILES, or several from CORNERS (SS, TT, FF) with the
+# lane views in LANE_VIEWS. The SRAM has one typical view for all.
+if {![info exists ::env(CORNERS)]} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$::env(CORNERS)
+  set nldm $platform/lib/NLDM
+  foreach corner $::env(CORNERS) {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      foreach group {SIMPLE AO OA} {
+        read_liberty -corner $corner $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $nldm/fakeram_256x128.lib
+    read_liberty -corner $corner $::env(LANE_VIEWS)/bde_lane_[string tolower $corner].lib
+  }
 }
 
 source $platform/setRC.tcl

@@ -1,0 +1,284 @@
+# bde clock trees
+
+source [file dirname [info script]]/views.tcl
+read_db $::env(BUILD)/place.odb
+read_sdc $::env(SDC_FUNC)
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+set delay_cell BUFx4f_ASAP7_75t_R
+
+proc driver_net {name pin} {
+  [[[ord::get_db_block] findInst $name] findITerm $pin] getNet
+}
+proc clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[lmap one [get_property $pin clocks] { get_name $one }] eq $clock
+        && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Divider by the clock port
+# The placer pulls the divider's gates towards their enables, but every
+# clock passes through them. They go next to the clk_core pin with the
+# divider's flops and the three muxes, so that the lane pins, which want
+# their clocks early, are not held back by a trip to the divider and back.
+set port_box [[$block findBTerm clk_core] getBBox]
+set cluster_x [expr {[$port_box xMax] + 6000}]
+set cluster_y [$port_box yMin]
+set cluster {}
+foreach inst [$block getInsts] {
+  if {[string match u_clocks.u_divider.* [$inst getName]] || [string match u_clocks.u_*_mux.* [$inst getName]]} {
+    lappend cluster $inst
+  }
+}
+# The gates between the divider's flops and towards its clock gates come
+# along, or their wires would cross the die.
+set divider_inputs [get_pins {u_clocks.u_divider.*/D u_clocks.u_divider.u_div?_gate/B}]
+foreach cell [get_fanin -to $divider_inputs -only_cells -levels 4] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isBlock] || [[$inst getMaster] isSequential] || [lsearch -exact $cluster $inst] >= 0} continue
+  lappend cluster $inst
+}
+set y $cluster_y
+foreach inst $cluster {
+  $inst setLocation $cluster_x $y
+  $inst setPlacementStatus PLACED
+  incr y 270
+}
+
+# Clock cells of the divider and muxes at their largest sizes, and the
+# inverter in front of the falling-edge divider flops, which synthesis
+# left at x1.
+foreach {pattern size} {u_clocks.u_divider.u_div?_gate AND2x6 u_clocks.*_buffer BUFx12f} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+    }
+  }
+}
+set inverter [[[driver_net [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] \
+  u_clocks.u_divider.div2_enable*] 0] CLK] getFirstOutput] getInst]
+$inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
+
+# Branches
+# The top's clk_core registers, the divider gates and each clock's lane
+# pins get branches of their own, so that each can be delayed alone. The
+# test inputs of the muxes sit on the divider branch, which keeps mode
+# shift close to mode func.
+# The divider's own flops and the inverter of its falling-edge flops
+# belong on the divider branch too. Their enables must change while the
+# gates' clk_core is low, which fails by hundreds of ps if they sit on the
+# delayed register tree.
+set divider_pins {}
+set core_registers {}
+foreach iterm [[driver_net u_clocks.u_divider.u_div2_gate A] getITerms] {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {![$iterm isInputSignal] || [string match u_lane* $name]} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[string match u_clocks.* $name] || [$iterm getInst] eq $inverter} {
+    lappend divider_pins $pin
+  } else {
+    lappend core_registers $pin
+  }
+}
+set lane_core_pins [get_pins u_lane*/clk_core]
+set lane_div2_pins [get_pins u_lane*/clk_div2]
+set branch_location [list [expr {$cluster_x / 1000.0 + 3}] [expr {$cluster_y / 1000.0}]]
+set core_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $core_registers -location $branch_location \
+  -buffer_name clock_core_registers -net_name clock_core_registers_net]
+set divider_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $branch_location \
+  -load_pins $divider_pins \
+  -buffer_name clock_divider -net_name clock_divider_net]
+set lane_core_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $lane_core_pins -location $branch_location \
+  -buffer_name clock_lanes_core -net_name clock_lanes_core_net]
+set lane_div2_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $lane_div2_pins -location $branch_location \
+  -buffer_name clock_lanes_div2 -net_name clock_lanes_div2_net]
+# The div2 lane branch leaves the mux ahead of its buffer, beside the
+# register tree rather than below it.
+set input [$lane_div2_buffer findITerm A]
+$input disconnect
+$input connect [driver_net u_clocks.u_div2_mux.u_select Y]
+
+# SRAM clock pins
+# The SRAM clock pins are taken off before the trees are built, or the tree
+# builder gives them a macro tree of their own. They go back on the clk_div2
+# register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+# Trees
+set tree_nets {}
+foreach inst [list $core_buffer $lane_core_buffer $lane_div2_buffer] {
+  lappend tree_nets [[$inst findITerm Y] getNet]
+}
+foreach name {u_clocks.u_div2_mux.u_buffer u_clocks.u_div4_mux.u_buffer u_clocks.u_fab_mux.u_buffer} {
+  lappend tree_nets [driver_net $name Y]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
+  -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 25
+estimate_parasitics -placement
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
+# the net above the leaf of the nearest clk_div2 flop.
+set div2_registers [clock_pins clk_div2]
+set index 0
+foreach sram $srams {
+  set box [[$sram findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set distance 1e12
+  foreach pin $div2_registers {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] flop_x flop_y
+    set d [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
+  set parent [[[$leaf getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clock_sram_buffer_$index]
+  set net [odb::dbNet_create $block clock_sram_$index]
+  incr index
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  $buffer setLocation [expr {$pin_x - 3000}] $pin_y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# Latency targets
+# Register insertion from the clk_core port at SS is 595 ps for clk_core
+# and 714 ps for the divided clocks, each within 5%. The top's own clk_core
+# registers are mostly crossing flops (reset stages, schedule counter), so
+# the bands are set 70 ps apart instead of 119 (600 and 670 ps), which keeps
+# every crossing pair within 100 ps. Each lane pin is due at its band less
+# the latency that the lane's Liberty gives for the pin, so that lane and
+# top registers are clocked together.
+set core_target 600
+set divided_target 670
+
+# The lanes' clk_core registers are clocked after the top's own, about
+# 50 ps at SS once extracted (60 ps here, on estimated wires). With both
+# aligned the bank inputs missed setup by up to 87 ps and the outputs hold
+# by up to 75 ps, because the derates act on the whole of both trees at
+# this level. With the lane views of this build the bank inputs' and
+# outputs' hold slack add up to less than zero, so the offset only splits
+# the miss between them.
+set bank_offset 60
+# The first entry of the pin's max_clock_tree_path table, at the
+# sharpest input slew
+proc liberty_latency {file pin} {
+  set text [read [open $file]]
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { error "no pin $pin in $file" }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set at [string first max_clock_tree_path $group]
+  if {$at < 0 || ![regexp -start $at {values\("\s*([0-9.]+)} $group -> value]} {
+    return 0.0
+  }
+  return $value
+}
+set lane_lib [lsearch -inline -glob $::env(LIB_FILES) *bde_lane*]
+set lane_core_target [expr {$core_target + $bank_offset - [liberty_latency $lane_lib clk_core]}]
+set lane_div2_target [expr {$divided_target - [liberty_latency $lane_lib clk_div2]}]
+puts "lane pin targets: clk_core $lane_core_target ps, clk_div2 $lane_div2_target ps"
+
+# Latency of a clock pin, midway between early and late arrival. The
+# earlier of the two edges is the active one, which also serves the
+# falling-edge flops behind the divider's inverter.
+proc latency {pin} {
+  set rise [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set fall [expr {([get_property $pin arrival_max_fall] + [get_property $pin arrival_min_fall]) / 2.0}]
+  expr {min($rise, $fall)}
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [latency $pin]}]
+  }
+  expr {$total / [llength $pins]}
+}
+# Adds delay cells right behind a driver until the mean arrival at the
+# pins is within 10 ps of the target. Small gaps take a BUFx2.
+proc delay_to {driver pins target name} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set gap [expr {$target - [mean_arrival $pins]}]
+    if {$gap < 10} break
+    set cells [lrepeat [expr {max(1, int($gap / 60))}] $::delay_cell]
+    if {$gap < 30} { set cells BUFx2_ASAP7_75t_R }
+    foreach cell $cells {
+      set net [[[$block findInst $driver] findITerm Y] getNet]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name ${name}_delay -net_name ${name}_delay_net
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "%s: %.1f ps (target %.1f)" $name [mean_arrival $pins] $target]
+}
+
+# Root delays
+# Where the lanes or the divided trees can't be reached in time, every
+# target moves later by the largest shortfall, so that lanes and top stay
+# aligned and the bank ports keep their budget. The insertion targets are
+# then missed by that much. Delays go in below the muxes, which leaves the
+# lane branches and the scan clock's path alone.
+set lane_core_pins [get_pins u_lane*/clk_core]
+set lane_div2_pins [get_pins u_lane*/clk_div2]
+set div2_registers [clock_pins clk_div2]
+set div4_registers [clock_pins clk_div4]
+set fab_registers [clock_pins clk_fab]
+estimate_parasitics -placement
+set shortfall [expr {max(0.0, [mean_arrival $lane_core_pins] - $lane_core_target,
+  [mean_arrival $lane_div2_pins] - $lane_div2_target,
+  [mean_arrival $div2_registers] - $divided_target, [mean_arrival $div4_registers] - $divided_target)}]
+puts [format "shortfall: %.1f ps" $shortfall]
+foreach name {core_target divided_target lane_core_target lane_div2_target} {
+  set $name [expr {[set $name] + $shortfall}]
+}
+delay_to [$lane_core_buffer getName] $lane_core_pins $lane_core_target lanes_core
+delay_to [$lane_div2_buffer getName] $lane_div2_pins $lane_div2_target lanes_div2
+set div2_registers [clock_pins clk_div2]
+set div4_registers [clock_pins clk_div4]
+set fab_registers [clock_pins clk_fab]
+delay_to [$core_buffer getName] $core_registers $core_target core
+delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $divided_target div2
+delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $divided_target div4
+
+# clk_fab shares the divided trees' scan clock in mode shift, so its tree
+# below the mux is brought to the depth of the clk_div2 tree.
+set div2_depth [expr {[mean_arrival $div2_registers] - [get_property [get_pins u_clocks.u_div2_mux.u_buffer/Y] arrival_max_rise]}]
+set fab_root [get_property [get_pins u_clocks.u_fab_mux.u_buffer/Y] arrival_max_rise]
+delay_to u_clocks.u_fab_mux.u_buffer $fab_registers [expr {$fab_root + $div2_depth}] fab
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach clock {clk_core clk_div2 clk_div4 clk_fab} {
+  set pins [lsearch -all -inline -not -glob [lmap pin [clock_pins $clock] { get_full_name $pin }] u_clocks.*]
+  set pins [lmap name $pins { get_pins [string map {[ \\[ ] \\]} $name] }]
+  set values [lmap pin $pins { latency $pin }]
+  puts [format "%s: %d registers, mean %.1f ps, min %.1f, max %.1f" $clock [llength $pins] \
+    [mean_arrival $pins] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+report_clock_skew
+
+write_db $::env(BUILD)/clock_tree.odb
+write_def $::env(BUILD)/clock_tree.def

@@ -1,0 +1,59 @@
+# bde timing ECO on extracted wires, mode func at SS and FF
+
+set start routed
+set mode func
+source [file dirname [info script]]/setup.tcl
+
+# The timer sees extracted wires only once they are read back from SPEF.
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(BUILD)/routed.spef
+read_spef $::env(BUILD)/routed.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cell places and sizes before the repair, to find the nets it touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# Repair
+# Setup is repaired only where it fails, so that a met design keeps its
+# wires. The bank ports and the two clk_div4 outputs that a clk_div2
+# register drives can't be mended here and stay as they are.
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+}
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_thread_count $::env(THREADS)
+
+write_db $::env(BUILD)/eco.odb
+write_def $::env(BUILD)/eco.def

@@ -1,0 +1,27 @@
+# bde fill, checks and final database
+
+set start eco
+set mode func
+source [file dirname [info script]]/setup.tcl
+
+# Filler only. Decap placed after routing can break spacing to the wires
+# already on M1 and M2.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set_thread_count $::env(ROUTE_THREADS)
+drt::check_drc -output_file $::env(BUILD)/reports/final_drc.rpt
+set_thread_count $::env(THREADS)
+check_antennas -report_file $::env(BUILD)/reports/final_antenna.rpt
+report_design_area
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $::env(BUILD)/final.odb
+write_def $::env(BUILD)/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(BUILD)/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD)/final.spef

@@ -1,0 +1,18 @@
+# bde hold repair of mode shift at SS and FF
+
+set start tree_repair
+set mode shift
+source [file dirname [info script]]/setup.tcl
+estimate_parasitics -placement
+report_worst_slack -min
+
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(BUILD)/shift_repair.odb
+write_def $::env(BUILD)/shift_repair.def
