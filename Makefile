@@ -22,7 +22,10 @@ help:
 test: test-function test-lane-flow test-early
 	@echo "1 passed, 0 failed: make test"
 
+# The design descriptions must match the RTL file lists.
 test-function:
+	python3 scripts/write_designs.py
+	git diff --exit-code designs
 	$(SIGNOFF) run signoff/bde_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_bde_lane
 	$(SIGNOFF) run signoff/bde.toml --only lock,design,bench,mutants --out build/signoff/ci_bde
 

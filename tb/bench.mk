@@ -33,7 +33,7 @@ bench: bench-files
 	exit $$failed
 
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DIR)/files.f $(wildcard tb/*.sv tb/models/*.sv rtl/*/*.sv)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(BENCH_TOP) \
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR)/verilator -f $(BENCH_DIR)/files.f $(BENCH_CELLS) > $(BENCH_DIR)/verilator_build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/verilator_build.log; exit 1)
 
