@@ -63,5 +63,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 4,745
 
+   * - `Top to GDS <07_top_route_signoff.rst>`_
+     - bde
+     - GDS, partial sign-off
+     - -5.6
+     - not read
+     - -21.7 (func, FF)
+     - 0
+     - 0 (router's checker)
+     - 7,271
+
 `Testbench and mutants <04_bench_and_mutants.rst>`_ records the bench and
 mutant runs, which have no layout.
