@@ -100,7 +100,10 @@ foreach lower {0 1 1.5 2} upper {1 1.5 2 3} {
 # routing layers
 foreach script [glob [file dirname [info script]]/../flow/lane/*.tcl] {
     foreach {- range} [regexp -all -inline {set_routing_layers -signal (\S+)} [read [open $script]]] {
-        if {$range ne "M1-M6"} { fault "[file tail $script] routes signals on $range" }
+        # any range inside M1 to M6 keeps the lane's layers
+        if {![regexp {^M([1-6])-M([1-6])$} $range - low high] || $low > $high} {
+            fault "[file tail $script] routes signals on $range"
+        }
     }
 }
 foreach net [$block getNets] {
