@@ -10,24 +10,32 @@ include flow/lane/lane.mk
 include flow/top/top.mk
 -include scripts/scripts.mk
 
-.PHONY: help test test-function test-lane-flow test-early signoff signoff-lane signoff-top
+.PHONY: help test test-function test-designs test-function-lane test-function-top test-lane-flow test-early signoff signoff-lane signoff-top
 
 help:
-	@echo "make test      the CI checks: bench, mutants, lane flow to global placement, equivalence, early sign-off"
+	@echo "make test      the CI checks: bench, coverage, mutants, lane flow to global placement, equivalence, early sign-off"
 	@echo "make model     protocol and pipeline models (needs the rumur package)"
 	@echo "make bench     every testbench run in the simulator; bench-verilator in Verilator"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's scripts"
 
 # CI
-test: test-function test-lane-flow test-early
+# The parts are independent and run side by side.
+test:
+	$(MAKE) -j4 test-function test-lane-flow test-early
 	@echo "1 passed, 0 failed: make test"
 
+test-function: test-function-lane test-function-top coverage-toggles
+
 # The design descriptions must match the RTL file lists.
-test-function:
+test-designs:
 	python3 scripts/write_designs.py
 	git diff --exit-code designs
-	$(SIGNOFF) run signoff/bde_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_bde_lane
-	$(SIGNOFF) run signoff/bde.toml --only lock,design,bench,mutants --out build/signoff/ci_bde
+
+test-function-lane: test-designs
+	$(SIGNOFF) run signoff/bde_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bde_lane
+
+test-function-top: test-designs
+	$(SIGNOFF) run signoff/bde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bde
 
 test-lane-flow: ci-lane
 

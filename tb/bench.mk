@@ -10,7 +10,7 @@ BENCH_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS = $(addprefix -v $(BENCH_CELL_DIR)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 
-.PHONY: bench bench-verilator bench-files four-state
+.PHONY: bench bench-verilator bench-files four-state coverage-toggles
 
 # RTL lists share files, so each is kept once, in first-seen order
 $(BENCH_DIR)/files.f: $(wildcard $(BENCH_RTL_LISTS)) tb/files.f
@@ -54,3 +54,24 @@ bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 four-state: bench-files
 	tools/four_state.sh
+
+# Toggles of the RTL in one short run. Optimisation is off because the build,
+# not the run, takes most of the time.
+TOGGLE_DIR = $(BENCH_DIR)/toggles
+TOGGLE_RUN := test=order
+TOGGLE_MIN := 90
+
+$(TOGGLE_DIR)/V$(BENCH_TOP): $(BENCH_DIR)/files.f $(wildcard tb/*.sv tb/models/*.sv rtl/*/*.sv)
+	$(VERILATOR) --binary --timing --coverage-toggle --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module $(BENCH_TOP) \
+	  -Mdir $(TOGGLE_DIR) -f $(BENCH_DIR)/files.f $(BENCH_CELLS) > $(BENCH_DIR)/toggles_build.log 2>&1 \
+	  || (tail -n 30 $(BENCH_DIR)/toggles_build.log; exit 1)
+
+coverage-toggles: $(TOGGLE_DIR)/V$(BENCH_TOP)
+	@rm -f $(TOGGLE_DIR)/coverage.dat
+	@args="+$$(echo $(TOGGLE_RUN) | sed 's/,/ +/g')"; \
+	$(TOGGLE_DIR)/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) \
+	  +verilator+coverage+file+$(TOGGLE_DIR)/coverage.dat > $(TOGGLE_DIR)/run.log 2>&1; \
+	if [ $$? -ne 0 ] || [ "$$(grep -av '^- ' $(TOGGLE_DIR)/run.log | grep -a . | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "FAIL  $(TOGGLE_RUN)  ($(TOGGLE_DIR)/run.log)"; exit 1; fi
+	python3 tb/toggle_share.py --min $(TOGGLE_MIN) $(TOGGLE_DIR)/coverage.dat
