@@ -1,4 +1,4 @@
-# Scan shift, SLVT share and flat timing of the whole engine
+# Scan shift, SLVT share, flat timing and the clock report of the whole engine
 
 SCRIPTS_BUILD := build/scripts
 SCRIPTS_STAGE ?= final
@@ -24,7 +24,7 @@ else
 $(error SCRIPTS_STAGE is '$(SCRIPTS_STAGE)', not placed or final)
 endif
 
-.PHONY: scan-shift slvt-share flat-timing
+.PHONY: scan-shift slvt-share flat-timing clock-report
 
 # scan shift
 scan-shift:
@@ -38,42 +38,61 @@ slvt-share:
 	  --report $(SCRIPTS_BUILD)/slvt_share.txt
 
 # flat timing
-flat_run = THREADS=$(THREADS) FLAT_OUT=$(SCRIPTS_BUILD) $(ROUTER) scripts/flat_timing.tcl
+# Each mode and corner runs in a session of its own, one after the other.
+flat_run = THREADS=$(THREADS) FLAT_OUT=$(SCRIPTS_BUILD) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_LANE_NETLIST=$(SCRIPTS_LANE_NETLIST) FLAT_TOP_NETLIST=$(SCRIPTS_TOP_NETLIST) \
+	FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(ROUTER)
 flat_estimates = \
 	rm -f $(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF) && \
-	FLAT_ESTIMATE=lane FLAT_DEF=$(FLAT_LANE_DEF) FLAT_SPEF=$(FLAT_LANE_SPEF) $(flat_run) \
+	FLAT_ESTIMATE=lane FLAT_DEF=$(FLAT_LANE_DEF) FLAT_SPEF=$(FLAT_LANE_SPEF) $(flat_run) scripts/flat_timing.tcl \
 	  > $(SCRIPTS_BUILD)/estimate_lane.log 2>&1 || { tail -n 20 $(SCRIPTS_BUILD)/estimate_lane.log; exit 1; }; \
 	FLAT_ESTIMATE=top FLAT_DEF=$(FLAT_TOP_DEF) FLAT_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_LANE_LEF=$(LANE_BUILD)/views/bde_lane.lef FLAT_LANE_LIB=$(LANE_BUILD)/views/bde_lane_ss.lib $(flat_run) \
+	  FLAT_LANE_LEF=$(LANE_BUILD)/views/bde_lane.lef FLAT_LANE_LIB=$(LANE_BUILD)/views/bde_lane_ss.lib $(flat_run) scripts/flat_timing.tcl \
 	  > $(SCRIPTS_BUILD)/estimate_top.log 2>&1 || { tail -n 20 $(SCRIPTS_BUILD)/estimate_top.log; exit 1; };
 
 # A run fails on any warning but two: physical cells without timing views,
 # and at most FLAT_UNANNOTATED nets without parasitics (some twenty nets of
-# the placed and routed netlists get none, against over 300,000 in all).
+# the placed netlists get none, against over 300,000 in all). The same
+# bound holds for each lane copy, so a copy without its SPEF fails.
 FLAT_UNANNOTATED ?= 100
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
 flat-timing:
 	@mkdir -p $(SCRIPTS_BUILD)
 	@$(if $(filter placed,$(SCRIPTS_STAGE)),$(flat_estimates)) \
 	failed=0; \
-	for mode in func shift; do for corner in SS FF; do \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  name=flat_$${mode}_$$(echo $$corner | tr A-Z a-z); \
-	  rm -f $(SCRIPTS_BUILD)/$$name.txt; \
-	  MODE=$$mode CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	    FLAT_LANE_NETLIST=$(SCRIPTS_LANE_NETLIST) FLAT_TOP_NETLIST=$(SCRIPTS_TOP_NETLIST) \
-	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(flat_run) > $(SCRIPTS_BUILD)/$$name.log 2>&1; \
+	  rm -f $(SCRIPTS_BUILD)/$$name.txt $(SCRIPTS_BUILD)/$$name.log; \
+	  start=$$(date +%s); \
+	  MODE=$$mode CORNER=$$corner $(flat_run) scripts/flat_timing.tcl > $(SCRIPTS_BUILD)/$$name.log 2>&1; \
 	  status=$$?; \
-	  if [ -f $(SCRIPTS_BUILD)/$$name.txt ]; then grep -E '^(setup|hold|design) ' $(SCRIPTS_BUILD)/$$name.txt \
-	    | sed "s/^/$$mode $$corner  /"; fi; \
-	  unannotated=$$(sed -n -E 's/^\[WARNING STA-3366\] ([0-9]+) nets have no parasitics.*/\1/p' $(SCRIPTS_BUILD)/$$name.log); \
-	  if grep -a '^\[WARNING' $(SCRIPTS_BUILD)/$$name.log | grep -v -E 'ORD-2011.* (TAPCELL|FILLER|DECAP)[^ ]* has no liberty|STA-3366' | head -n 5 | grep .; then \
-	    echo "unexpected warnings in $(SCRIPTS_BUILD)/$$name.log"; status=2; fi; \
-	  if [ "$${unannotated:-0}" -gt $(FLAT_UNANNOTATED) ]; then echo "$$unannotated nets without parasitics"; status=2; fi; \
-	  if [ $$status -eq 0 ] && grep -q "^flat timing $$mode $$corner: pass$$" $(SCRIPTS_BUILD)/$$name.log; then \
-	    echo "pass  $$mode $$corner"; \
-	  else \
-	    echo "FAIL  $$mode $$corner (exit $$status, $(SCRIPTS_BUILD)/$$name.log)"; \
-	    grep -a -E 'ERROR|Error|FAIL' $(SCRIPTS_BUILD)/$$name.log | head -n 5; \
-	    failed=1; \
-	  fi; \
+	  python3 scripts/flat_check.py --unannotated $(FLAT_UNANNOTATED) timing --mode $$mode --corner $$corner \
+	    --report $(SCRIPTS_BUILD)/$$name.txt --log $(SCRIPTS_BUILD)/$$name.log --status $$status \
+	    --seconds $$(( $$(date +%s) - start )) || failed=1; \
 	done; done; \
 	exit $$failed
+
+# clock report
+# Insertion, skew and crossings of mode func, flat, at each corner. The
+# targets are those of the specification's clock trees, and insertion is
+# judged at SS only.
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_TARGETS ?= --core-insertion 595 --divided-insertion 714 --insertion-tolerance 5 \
+	--skew 100 --crossing-skew 100 --bank-offset 30
+clock-report:
+	@$(if $(filter final,$(SCRIPTS_STAGE)),,echo "clock-report needs SCRIPTS_STAGE=final"; exit 1;) \
+	mkdir -p $(SCRIPTS_BUILD); \
+	status=""; \
+	for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(SCRIPTS_BUILD)/clocks_$$corner.txt $(SCRIPTS_BUILD)/clocks_$$corner.log; \
+	  start=$$(date +%s); \
+	  MODE=func CORNER=$$corner $(flat_run) scripts/flat_clocks.tcl > $(SCRIPTS_BUILD)/clocks_$$corner.log 2>&1; \
+	  status="$$status $$corner=$$?"; \
+	  echo "clocks $$corner: run time $$(( $$(date +%s) - start )) s"; \
+	done; \
+	python3 scripts/flat_check.py --unannotated $(FLAT_UNANNOTATED) clocks --folder $(SCRIPTS_BUILD) \
+	  --corners $(CLOCK_CORNERS) --status "$$status" $(CLOCK_TARGETS) > $(SCRIPTS_BUILD)/clock_targets.txt; \
+	result=$$?; \
+	cat $(SCRIPTS_BUILD)/clock_targets.txt; \
+	exit $$result
