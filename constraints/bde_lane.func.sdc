@@ -18,6 +18,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# top clock arrival
+# In the top, clk_div2 reaches the lane pin about 123 ps after clk_core at
+# SS (68 ps at FF), down a tree of its own, so the 5% derates act on some
+# 1,000 ps that the two clocks don't share (51 ps at SS, 28 ps at FF). The
+# source latency gives the SS offset and the inter-clock uncertainties the
+# rest, so that each crossing is timed as in the top. The hold uncertainty
+# of clk_div2 to clk_core takes back the part of the offset that FF lacks.
+# The views are written without them, since the top adds its own latency.
+if {![info exists ::lane_views]} {
+    set_clock_latency -source 123 [get_clocks clk_div2]
+    set_clock_uncertainty -from [get_clocks clk_div2] -to [get_clocks clk_core] -setup 79.1
+    set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_div2] -setup 79.1
+    set_clock_uncertainty -from [get_clocks clk_div2] -to [get_clocks clk_core] -hold 91
+    set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_div2] -hold 8
+}
+
 # Scan shift is timed in mode shift, so the enable is held off here.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -43,11 +59,19 @@ set_load 3.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # bank ports
+# The bank ports keep hold margin for the top, 20 ps on inputs and 37 ps
+# on outputs. In the top the reference register and the lane's port
+# registers sit about 600 ps down separate trees, where the 5% derates
+# take more hold slack at FF than inside the lane, and the bank ports lie on
+# the lane pins with no room for a top buffer. More margin costs setup at
+# SS, where the same derates take some 35 ps more. The split follows the
+# top's windows, and the outputs lose more to the lane model's earliest
+# clock-to-output arc.
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 610 $bank_inputs
-set_input_delay {*}$core -min 0 $bank_inputs
+set_input_delay {*}$core -min -20 $bank_inputs
 set_output_delay {*}$core -max 610 $bank_outputs
-set_output_delay {*}$core -min 0 $bank_outputs
+set_output_delay {*}$core -min -37 $bank_outputs
 
 # core reset and scan ports
 # Each reset pin feeds one flop of its own clock inside the lane, so the

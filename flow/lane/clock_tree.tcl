@@ -16,10 +16,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R
 estimate_parasitics -placement
 
 # crossing registers
-# The top brings clk_div2 to the lane pin 119 ps after clk_core, more than a
-# crossing pair may be apart. The clk_core flops of the gearbox crossings
-# therefore sit behind two more buffers on their leaf nets, which clock them
-# about 50 ps after the rest of their domain.
+# The top clocks the lane's clk_div2 registers 75 ps after its clk_core
+# registers at SS. The clk_core flops of the gearbox crossings sit behind
+# two more buffers on their leaf nets, which clock them about 50 ps after
+# the rest of their domain and keep each crossing pair well inside 100 ps.
 set core_clocks [all_registers -clock clk_core -edge_triggered -clock_pins]
 set core_crossing {}
 foreach path [find_timing_paths -from [all_registers -clock clk_div2] -to [all_registers -clock clk_core] \
@@ -65,22 +65,6 @@ dict for {group names} $groups {
     }
 }
 
-# root delay
-# The lane's own insertion is brought to about 275 ps on clk_core and 240 ps on
-# clk_div2 with buffers between each clock pin and its tree. Each chain climbs
-# straight north from its pin, because its wires carry the tree's double spacing
-# and the pin edge is already full of spine wires running east and west.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-foreach {clock count} {clk_core 4 clk_div2 5} {
-    set pin [[$block findBTerm $clock] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
-    for {set stage 1} {$stage <= $count} {incr stage} {
-        set y [expr {3.0 + 1.5 * ($count - $stage)}]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $clock] -location [list $x $y] \
-            -buffer_name ${clock}_root_$stage -net_name ${clock}_root_$stage
-    }
-}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # Setup is repaired only where it fails, so that a met design keeps its
 # wires.
 global_route -start_incremental
-repair_timing -hold -hold_margin 3
+repair_hold 3
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap
 }

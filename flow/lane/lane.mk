@@ -56,20 +56,20 @@ $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/global_place.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/place.stamp,$(LANE_PLACE_INPUTS),lane_place_command)
 	@cat $(LANE_BUILD)/reports/placed.txt
 
-# clock tree, crossing branches and root delay
+# clock tree and crossing branches
 LANE_TREE_INPUTS = $(call lane_scripts,clock_tree.tcl setup.tcl) $(LANE_SDC) $(LANE_BUILD)/placed.odb
 lane_tree_command = $(call lane_stage,clock_tree)
 $(LANE_BUILD)/clock_tree.odb: $(LANE_BUILD)/placed.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/clock_tree.stamp,$(LANE_TREE_INPUTS),lane_tree_command)
 
 # repair after the tree, mode func at SS and FF
-LANE_TREE_REPAIR_INPUTS = $(call lane_scripts,tree_repair.tcl setup.tcl) $(LANE_SDC) $(LANE_BUILD)/clock_tree.odb
+LANE_TREE_REPAIR_INPUTS = $(call lane_scripts,tree_repair.tcl setup.tcl) flow/hold_repair.tcl $(LANE_SDC) $(LANE_BUILD)/clock_tree.odb
 lane_tree_repair_command = export CORNERS="SS FF" && $(call lane_stage,tree_repair)
 $(LANE_BUILD)/tree_repair.odb: $(LANE_BUILD)/clock_tree.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/tree_repair.stamp,$(LANE_TREE_REPAIR_INPUTS),lane_tree_repair_command)
 
 # hold repair of mode shift at SS and FF
-LANE_SCAN_REPAIR_INPUTS = $(call lane_scripts,scan_repair.tcl setup.tcl) $(LANE_SHIFT_SDC) $(LANE_BUILD)/tree_repair.odb
+LANE_SCAN_REPAIR_INPUTS = $(call lane_scripts,scan_repair.tcl setup.tcl) flow/hold_repair.tcl $(LANE_SHIFT_SDC) $(LANE_BUILD)/tree_repair.odb
 lane_scan_repair_command = export CORNERS="SS FF" && $(call lane_stage,scan_repair)
 $(LANE_BUILD)/scan_repair.odb: $(LANE_BUILD)/tree_repair.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/scan_repair.stamp,$(LANE_SCAN_REPAIR_INPUTS),lane_scan_repair_command)
@@ -86,7 +86,7 @@ $(LANE_BUILD)/routed.odb: $(LANE_BUILD)/global_route.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/routed.stamp,$(LANE_ROUTE_INPUTS),lane_route_command)
 
 # timing ECO on extracted wires, mode func at SS and FF
-LANE_ECO_INPUTS = $(call lane_scripts,eco.tcl setup.tcl) $(LANE_SDC) $(LANE_BUILD)/routed.odb
+LANE_ECO_INPUTS = $(call lane_scripts,eco.tcl setup.tcl) flow/hold_repair.tcl $(LANE_SDC) $(LANE_BUILD)/routed.odb
 lane_eco_command = export CORNERS="SS FF" && $(call lane_stage,eco)
 $(LANE_BUILD)/eco.odb: $(LANE_BUILD)/routed.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/eco.stamp,$(LANE_ECO_INPUTS),lane_eco_command)
@@ -98,9 +98,9 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/eco.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/final.stamp,$(LANE_FINAL_INPUTS),lane_final_command)
 
 # Timing of both modes at every corner, the clock report and the picture.
-# The clock report at SS comes first, because the other corners scale the
-# top's clk_div2 delay by it.
-LANE_DIV2_PIN_DELAY ?= 119
+# The SDC already carries the top's clk_div2 offset as source latency, so
+# the clock report adds none, and its clk_div2 figures include the offset.
+LANE_DIV2_PIN_DELAY ?= 0
 export LANE_DIV2_PIN_DELAY
 LANE_REPORT_INPUTS = $(call lane_scripts,final_report.tcl clocks.tcl setup.tcl image.tcl) scripts/clock_report.tcl \
 	$(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/lane.mk $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef

@@ -11,7 +11,7 @@ read_sdc constraints/bde_lane.shift.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

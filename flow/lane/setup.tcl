@@ -30,3 +30,5 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 source $platform/setRC.tcl
 set_thread_count $::env(THREADS)
+
+source [file dirname [info script]]/../hold_repair.tcl
