@@ -5,20 +5,13 @@ read_db $::env(BUILD)/place.odb
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
-set delay_cell BUFx4f_ASAP7_75t_R
+source [file dirname [info script]]/clock_targets.tcl
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+}
 
 proc driver_net {name pin} {
   [[[ord::get_db_block] findInst $name] findITerm $pin] getNet
-}
-proc clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[lmap one [get_property $pin clocks] { get_name $one }] eq $clock
-        && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 # Divider by the clock port
@@ -97,6 +90,14 @@ set lane_core_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins 
   -buffer_name clock_lanes_core -net_name clock_lanes_core_net]
 set lane_div2_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $lane_div2_pins -location $branch_location \
   -buffer_name clock_lanes_div2 -net_name clock_lanes_div2_net]
+# The top's clk_core registers and the lanes' clk_core pins share one root
+# buffer, and the lanes' root delay goes below it. The port budgets'
+# reference register and the lanes' bank registers then share that much of
+# their clock paths, and the derates on it cancel.
+set common_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $branch_location \
+  -load_pins [get_pins [list [$core_buffer getName]/A [$lane_core_buffer getName]/A]] \
+  -buffer_name clock_core_common -net_name clock_core_common_net]
+
 # The div2 lane branch leaves the mux ahead of its buffer, beside the
 # register tree rather than below it.
 set input [$lane_div2_buffer findITerm A]
@@ -161,79 +162,6 @@ foreach sram $srams {
 }
 global_connect
 
-# Latency targets
-# Register insertion from the clk_core port at SS is 595 ps for clk_core
-# and 714 ps for the divided clocks, each within 5%. The top's own clk_core
-# registers are mostly crossing flops (reset stages, schedule counter), so
-# the bands are set 70 ps apart instead of 119 (600 and 670 ps), which keeps
-# every crossing pair within 100 ps. Each lane pin is due at its band less
-# the latency that the lane's Liberty gives for the pin, so that lane and
-# top registers are clocked together.
-set core_target 600
-set divided_target 670
-
-# The lanes' clk_core registers are clocked after the top's own, about
-# 50 ps at SS once extracted (60 ps here, on estimated wires). With both
-# aligned the bank inputs missed setup by up to 87 ps and the outputs hold
-# by up to 75 ps, because the derates act on the whole of both trees at
-# this level. With the lane views of this build the bank inputs' and
-# outputs' hold slack add up to less than zero, so the offset only splits
-# the miss between them.
-set bank_offset 60
-# The first entry of the pin's max_clock_tree_path table, at the
-# sharpest input slew
-proc liberty_latency {file pin} {
-  set text [read [open $file]]
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} { error "no pin $pin in $file" }
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set at [string first max_clock_tree_path $group]
-  if {$at < 0 || ![regexp -start $at {values\("\s*([0-9.]+)} $group -> value]} {
-    return 0.0
-  }
-  return $value
-}
-set lane_lib [lsearch -inline -glob $::env(LIB_FILES) *bde_lane*]
-set lane_core_target [expr {$core_target + $bank_offset - [liberty_latency $lane_lib clk_core]}]
-set lane_div2_target [expr {$divided_target - [liberty_latency $lane_lib clk_div2]}]
-puts "lane pin targets: clk_core $lane_core_target ps, clk_div2 $lane_div2_target ps"
-
-# Latency of a clock pin, midway between early and late arrival. The
-# earlier of the two edges is the active one, which also serves the
-# falling-edge flops behind the divider's inverter.
-proc latency {pin} {
-  set rise [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-  set fall [expr {([get_property $pin arrival_max_fall] + [get_property $pin arrival_min_fall]) / 2.0}]
-  expr {min($rise, $fall)}
-}
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [latency $pin]}]
-  }
-  expr {$total / [llength $pins]}
-}
-# Adds delay cells right behind a driver until the mean arrival at the
-# pins is within 10 ps of the target. Small gaps take a BUFx2.
-proc delay_to {driver pins target name} {
-  set block [ord::get_db_block]
-  for {set round 0} {$round < 10} {incr round} {
-    estimate_parasitics -placement
-    set gap [expr {$target - [mean_arrival $pins]}]
-    if {$gap < 10} break
-    set cells [lrepeat [expr {max(1, int($gap / 60))}] $::delay_cell]
-    if {$gap < 30} { set cells BUFx2_ASAP7_75t_R }
-    foreach cell $cells {
-      set net [[[$block findInst $driver] findITerm Y] getNet]
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-        -buffer_name ${name}_delay -net_name ${name}_delay_net
-    }
-  }
-  estimate_parasitics -placement
-  puts [format "%s: %.1f ps (target %.1f)" $name [mean_arrival $pins] $target]
-}
-
 # Root delays
 # Where the lanes or the divided trees can't be reached in time, every
 # target moves later by the largest shortfall, so that lanes and top stay
@@ -253,7 +181,7 @@ puts [format "shortfall: %.1f ps" $shortfall]
 foreach name {core_target divided_target lane_core_target lane_div2_target} {
   set $name [expr {[set $name] + $shortfall}]
 }
-delay_to [$lane_core_buffer getName] $lane_core_pins $lane_core_target lanes_core
+delay_to [$common_buffer getName] $lane_core_pins $lane_core_target lanes_core
 delay_to [$lane_div2_buffer getName] $lane_div2_pins $lane_div2_target lanes_div2
 set div2_registers [clock_pins clk_div2]
 set div4_registers [clock_pins clk_div4]

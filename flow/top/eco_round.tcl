@@ -1,14 +1,13 @@
-# bde timing ECO on extracted wires, mode func at SS and FF
+# One ECO round on extracted wires, from the database $start in mode $mode,
+# with timing repair or the edits of the script $edits
 
-set start routed
-set mode func
 source [file dirname [info script]]/setup.tcl
 
 # The timer sees extracted wires only once they are read back from SPEF.
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
-write_spef $::env(BUILD)/routed.spef
-read_spef $::env(BUILD)/routed.spef
+write_spef $::env(BUILD)/$start.spef
+read_spef $::env(BUILD)/$start.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -19,14 +18,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# Repair
+# Repair, or the round's own edits
 # Setup is repaired only where it fails, so that a met design keeps its
-# wires. The bank ports and the two clk_div4 outputs that a clk_div2
-# register drives can't be mended here and stay as they are.
+# wires.
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+if {[info exists edits]} {
+  source $edits
+} else {
+  repair_hold 5
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap
+  }
 }
 detailed_placement
 
@@ -55,5 +57,5 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set_thread_count $::env(THREADS)
 
-write_db $::env(BUILD)/eco.odb
-write_def $::env(BUILD)/eco.def
+write_db $::env(BUILD)/$stage.odb
+write_def $::env(BUILD)/$stage.def

@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 estimate_parasitics -placement
 report_worst_slack -min
 
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

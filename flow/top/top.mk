@@ -12,9 +12,9 @@ TOP_LANE_LEF := $(TOP_LANE_DIR)/bde_lane.lef
 TOP_LANE_LIB := $(TOP_LANE_DIR)/bde_lane_ss.lib
 TOP_LANE_GDS := $(TOP_LANE_DIR)/bde_lane.gds
 TOP_LANE_VIEWS := $(TOP_BUILD)/lane.stamp
-TOP_LANE_SOURCES = $(addprefix $(LANE_BUILD)/views/,bde_lane.lef bde_lane_ss.lib bde_lane_tt.lib bde_lane_ff.lib) \
-	$(LANE_BUILD)/final.gds
-top_lane_command = mkdir -p $(TOP_LANE_DIR) && cp $(wordlist 1,4,$(TOP_LANE_SOURCES)) $(TOP_LANE_DIR)/ && \
+TOP_LANE_SOURCES = $(addprefix $(LANE_BUILD)/views/,bde_lane.lef bde_lane_ss.lib bde_lane_tt.lib bde_lane_ff.lib \
+	bde_lane_latency_ss.txt bde_lane_latency_tt.txt bde_lane_latency_ff.txt) $(LANE_BUILD)/final.gds
+top_lane_command = mkdir -p $(TOP_LANE_DIR) && cp $(wordlist 1,7,$(TOP_LANE_SOURCES)) $(TOP_LANE_DIR)/ && \
 	cp $(LANE_BUILD)/final.gds $(TOP_LANE_GDS)
 $(TOP_LANE_VIEWS): FORCE
 	@if ls $(TOP_LANE_SOURCES) > /dev/null 2>&1; then $(call run_stamped,$@,$(TOP_LANE_SOURCES),top_lane_command); \
@@ -60,27 +60,35 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb FORCE
 # Stages after placement
 # Each reads the database of the one before and is redone when the hash of
 # its scripts, constraints, lane views and that database changes.
-TOP_VIEWS = $(addprefix $(TOP_LANE_DIR)/,bde_lane.lef bde_lane_ss.lib bde_lane_tt.lib bde_lane_ff.lib)
-TOP_COMMON = $(call top_scripts,views.tcl setup.tcl) constraints/bde.func.sdc constraints/bde.shift.sdc $(TOP_VIEWS)
+TOP_VIEWS = $(addprefix $(TOP_LANE_DIR)/,bde_lane.lef bde_lane_ss.lib bde_lane_tt.lib bde_lane_ff.lib \
+	bde_lane_latency_ss.txt)
+TOP_COMMON = $(call top_scripts,views.tcl setup.tcl) flow/hold_repair.tcl constraints/bde.func.sdc constraints/bde.shift.sdc $(TOP_VIEWS)
 define top_after_place
-TOP_$(1)_INPUTS = $(call top_scripts,$(1).tcl) $(TOP_COMMON) $(TOP_BUILD)/$(2).odb
+TOP_$(1)_INPUTS = $(call top_scripts,$(1).tcl) $(TOP_$(1)_EXTRA) $(TOP_COMMON) $(TOP_BUILD)/$(2).odb
 top_$(1)_command = $(3) $$(call top_stage,$(1))
 $(TOP_BUILD)/$(4).odb: $(TOP_BUILD)/$(2).odb FORCE
 	@$$(call run_stamped,$(TOP_BUILD)/$(4).stamp,$$(TOP_$(1)_INPUTS),top_$(1)_command)
 endef
 
 # clock trees, then repair of mode func at SS and FF and hold of mode shift
+TOP_clock_tree_EXTRA = flow/top/clock_targets.tcl
 $(eval $(call top_after_place,clock_tree,place,,clock_tree))
 $(eval $(call top_after_place,tree_repair,clock_tree,export CORNERS="SS FF" &&,tree_repair))
 $(eval $(call top_after_place,shift_repair,tree_repair,export CORNERS="SS FF" &&,shift_repair))
 
-# routing, and the timing ECO on extracted wires
+# routing, then ECO rounds on extracted wires: root delays of the clock
+# trees, timing in mode func, and hold in mode shift
+TOP_clock_eco_EXTRA = flow/top/eco_round.tcl flow/top/clock_balance.tcl flow/top/clock_targets.tcl
+TOP_eco_EXTRA = flow/top/eco_round.tcl
+TOP_eco_shift_EXTRA = flow/top/eco_round.tcl
 $(eval $(call top_after_place,global_route,shift_repair,,global_route))
 $(eval $(call top_after_place,detailed_route,global_route,,routed))
-$(eval $(call top_after_place,eco,routed,export CORNERS="SS FF" &&,eco))
+$(eval $(call top_after_place,clock_eco,routed,export CORNERS=SS &&,clock_eco))
+$(eval $(call top_after_place,eco,clock_eco,export CORNERS="SS FF" &&,eco))
+$(eval $(call top_after_place,eco_shift,eco,export CORNERS="SS FF" &&,eco_shift))
 
 # fill, checks, final database, DEF, netlist and parasitics
-$(eval $(call top_after_place,final,eco,,final))
+$(eval $(call top_after_place,final,eco_shift,,final))
 
 # Timing of both modes at SS, TT and FF, with the clock figures of mode
 # func, and the picture of the routed top

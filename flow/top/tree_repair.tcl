@@ -9,7 +9,7 @@ report_worst_slack -min
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,50 @@
+# Root delays on extracted wires
+# The tree stage sets its root delays on estimated wires, which read the
+# lane pins about 75 ps and the top's registers about 55 ps later at SS than
+# the routed trees. Here each branch is measured on the extracted wires and
+# gets the root delay it still lacks. Delay can only be added, so a branch
+# that is already late moves every target later by as much.
+
+source [file dirname [info script]]/clock_targets.tcl
+proc refresh_parasitics {} {}
+proc branch_driver {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  error "no clock branch driver $pattern"
+}
+
+set lane_core_pins [get_pins u_lane*/clk_core]
+set lane_div2_pins [get_pins u_lane*/clk_div2]
+set core_registers {}
+foreach pin [clock_pins clk_core] {
+  if {![string match u_clocks.* [get_full_name $pin]]} {
+    lappend core_registers $pin
+  }
+}
+set div2_registers [clock_pins clk_div2]
+set div4_registers [clock_pins clk_div4]
+set fab_registers [clock_pins clk_fab]
+
+set shortfall [expr {max(0.0, [mean_arrival $lane_core_pins] - $lane_core_target,
+  [mean_arrival $lane_div2_pins] - $lane_div2_target, [mean_arrival $core_registers] - $core_target,
+  [mean_arrival $div2_registers] - $divided_target, [mean_arrival $div4_registers] - $divided_target)}]
+puts [format "shortfall: %.1f ps" $shortfall]
+foreach name {core_target divided_target lane_core_target lane_div2_target} {
+  set $name [expr {[set $name] + $shortfall}]
+}
+
+set fab_start [mean_arrival $fab_registers]
+set div2_start [mean_arrival $div2_registers]
+
+delay_to [branch_driver {clock_core_common[0-9]*}] $lane_core_pins $lane_core_target lanes_core_balance
+delay_to [branch_driver {clock_lanes_div2[0-9]*}] $lane_div2_pins $lane_div2_target lanes_div2_balance
+delay_to [branch_driver {clock_core_registers[0-9]*}] $core_registers $core_target core_balance
+delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $divided_target div2_balance
+delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $divided_target div4_balance
+
+# clk_fab keeps its depth below the mux equal to the clk_div2 tree's.
+delay_to u_clocks.u_fab_mux.u_buffer $fab_registers \
+  [expr {$fab_start + [mean_arrival $div2_registers] - $div2_start}] fab_balance
