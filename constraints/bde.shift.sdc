@@ -9,6 +9,18 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # divider drives nothing.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Test clock on the divided and fabric trees
+# Each tree below its mux gets a clock of its own, as in mode func, so that
+# the port budgets count from the mean of the clk_core tree that the lanes'
+# bank registers are aligned with, not from all the registers, which the
+# divided trees hold 70 ps later at SS.
+foreach tree {div2 div4 fab} {
+  create_generated_clock -name scan_$tree -source [get_ports clk_core] -divide_by 1 \
+    [get_pins u_clocks.u_${tree}_mux.u_buffer/Y]
+}
+set_clock_uncertainty -setup 300 [get_clocks {scan_div2 scan_div4 scan_fab}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_div2 scan_div4 scan_fab}]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

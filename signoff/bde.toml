@@ -111,3 +111,10 @@ scheme = "other"
 from = ["u_registers.*", "u_resets.fab_*"]
 to = ["scan_out"]
 reason = "the last flop of the clk_fab chain drives its scan output, which is sampled only in mode shift"
+
+# the test clock below the divided and fabric trees' muxes in mode shift
+[[timing.clock]]
+name = ["scan_div2", "scan_div4", "scan_fab"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]

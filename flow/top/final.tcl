@@ -1,6 +1,6 @@
 # bde fill, checks and final database
 
-set start eco_shift
+set start flag_eco
 set mode func
 source [file dirname [info script]]/setup.tcl
 

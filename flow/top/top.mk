@@ -77,7 +77,8 @@ $(eval $(call top_after_place,tree_repair,clock_tree,export CORNERS="SS FF" &&,t
 $(eval $(call top_after_place,shift_repair,tree_repair,export CORNERS="SS FF" &&,shift_repair))
 
 # routing, then ECO rounds on extracted wires: root delays of the clock
-# trees, timing in mode func, and hold in mode shift
+# trees, timing in mode func, hold in mode shift, and the flag outputs'
+# hold chains
 TOP_clock_eco_EXTRA = flow/top/eco_round.tcl flow/top/clock_balance.tcl flow/top/clock_targets.tcl
 TOP_eco_EXTRA = flow/top/eco_round.tcl
 TOP_eco_shift_EXTRA = flow/top/eco_round.tcl
@@ -85,10 +86,12 @@ $(eval $(call top_after_place,global_route,shift_repair,,global_route))
 $(eval $(call top_after_place,detailed_route,global_route,,routed))
 $(eval $(call top_after_place,clock_eco,routed,export CORNERS=SS &&,clock_eco))
 $(eval $(call top_after_place,eco,clock_eco,export CORNERS="SS FF" &&,eco))
+TOP_flag_eco_EXTRA = flow/top/eco_round.tcl flow/top/flag_trim.tcl
 $(eval $(call top_after_place,eco_shift,eco,export CORNERS="SS FF" &&,eco_shift))
+$(eval $(call top_after_place,flag_eco,eco_shift,export CORNERS="SS FF" &&,flag_eco))
 
 # fill, checks, final database, DEF, netlist and parasitics
-$(eval $(call top_after_place,final,eco_shift,,final))
+$(eval $(call top_after_place,final,flag_eco,,final))
 
 # Timing of both modes at SS, TT and FF, with the clock figures of mode
 # func, and the picture of the routed top
