@@ -122,9 +122,9 @@ made yet says so.
      - Insertion targets are stated at SS and reported at TT and FF. The
        skew limits (100 ps in a domain and at a crossing, 30 ps band at the
        bank ports) hold at every corner.
-     - The project's clock report (``scripts/clock_report.tcl``) at SS, TT
-       and FF on the routed lane, recorded in ``runs/``. The top's report
-       waits for its clock tree.
+     - The lane's clock report (``scripts/clock_report.tcl``) and the flat
+       clock report of the whole engine (``make clock-report``) at SS, TT
+       and FF on the routed layouts, recorded in ``runs/``.
    * - R10
      - With the slot-model SRAMs at the centre of the spine, about 1,850
        horizontal tracks remain there for about 1,750 crossbar and staging

@@ -479,6 +479,17 @@ has a whole cycle between its two registers. An access goes from
 ``bank_cl_*`` to ``bank_mem_*`` in 2 cycles, against the 4 that the
 cluster's compiler allows.
 
+Hold needs a window of its own. The bank ports lie on the lane pins at the
+die edge, so the top can't add delay on a bank net, and the reference
+register for the top's port budgets sits about 600 ps down a different
+tree from the lane's port registers. The 5% derates over both trees cost
+about 35 ps more setup at SS and 15 to 25 ps more hold at FF than inside the
+lane alone. The lane therefore times its bank inputs with a hold budget of
+-20 ps and its outputs with -37 ps instead of 0, and its hold repair adds
+the delay. Each picosecond of hold margin at FF costs about 1.9 ps of setup
+at SS, so the window is narrow on both sides, and the split between inputs
+and outputs follows the top's own timing.
+
 Clock trees
 -----------
 
@@ -488,8 +499,16 @@ flops, including the divider's delay, with the mean of each within 5%.
 These match the clusters. A natural ASAP7 tree is about 300 ps, and the
 rest is added as delay at the root. Skew within each domain is at most 100
 ps at all corners, and the bank-port registers are held within 30 ps of the
-mean. The top balances the lane clock pins with the latency in the lane's
-Liberty model.
+mean. The top balances each lane clock pin with the mean latency of the
+lane's port registers behind it, which the lane writes beside its Liberty
+views, because the Liberty model gives only the earliest and latest
+register. The top's root delays are SLVT buffers, whose delay scales from
+SS to FF about as much as the lane's trees do, so that lanes and top stay
+aligned at FF too. The tree stage times its root delays on estimated
+wires, which read the routed lane pins about 75 ps and the top's registers
+about 55 ps late at SS, so a first ECO round on the routed and extracted
+top measures each branch again and adds the root delay that it still
+lacks.
 
 The divided clocks sit 714 - 595 = 119 ps later than ``clk_core``, which is
 more than the 100 ps allowed between the two ends of a crossing. The
