@@ -46,11 +46,15 @@ test-early: ci-lane
 	$(SIGNOFF) run signoff/bde_lane.toml --early $(LANE_BUILD)/global_place.def --out build/signoff/ci_bde_lane_early
 	$(SIGNOFF) run signoff/bde.toml --early $(TOP_NETLIST) --out build/signoff/ci_bde_early
 
-# full build and sign-off, outside CI
+# full build and sign-off, outside CI, then the project's own checks of the
+# routed engine. Placement and routing follow the thread count, so the
+# recorded runs pin it at eight.
+signoff signoff-lane signoff-top: THREADS = 8
 signoff: signoff-lane signoff-top
+	$(MAKE) -k flat-timing clock-report slvt-share scan-shift four-state
 
 signoff-lane: lane-final lane-views
-	$(SIGNOFF) run signoff/bde_lane.toml --out build/signoff/bde_lane
+	$(SIGNOFF) run signoff/bde_lane.toml --out build/signoff/bde_lane $(SIGNOFF_ARGS)
 
 signoff-top: signoff-lane top-final
-	$(SIGNOFF) run signoff/bde.toml --out build/signoff/bde
+	$(SIGNOFF) run signoff/bde.toml --out build/signoff/bde $(SIGNOFF_ARGS)

@@ -105,10 +105,10 @@ scheme = "static"
 from = ["scan_in"]
 reason = "scan inputs reach only scan inputs of flops and lanes, which scan_en low holds off in mode func"
 
-# The chain's last flop follows the placement, so any clk_fab flop may end it.
+# The chain's last flop follows the placement, so any register-block flop may end it.
 [[crossing]]
 scheme = "other"
-from = ["u_registers.*", "u_resets.fab_*"]
+from = ["u_registers.*"]
 to = ["scan_out"]
 reason = "the last flop of the clk_fab chain drives its scan output, which is sampled only in mode shift"
 
