@@ -78,7 +78,7 @@ $(eval $(call top_after_place,shift_repair,tree_repair,export CORNERS="SS FF" &&
 
 # routing, then ECO rounds on extracted wires: root delays of the clock
 # trees, timing in mode func, hold in mode shift, and the flag outputs'
-# hold chains
+# hold chains, and the bank ports' windows
 TOP_clock_eco_EXTRA = flow/top/eco_round.tcl flow/top/clock_balance.tcl flow/top/clock_targets.tcl
 TOP_eco_EXTRA = flow/top/eco_round.tcl
 TOP_eco_shift_EXTRA = flow/top/eco_round.tcl
@@ -89,9 +89,11 @@ $(eval $(call top_after_place,eco,clock_eco,export CORNERS="SS FF" &&,eco))
 TOP_flag_eco_EXTRA = flow/top/eco_round.tcl flow/top/flag_trim.tcl
 $(eval $(call top_after_place,eco_shift,eco,export CORNERS="SS FF" &&,eco_shift))
 $(eval $(call top_after_place,flag_eco,eco_shift,export CORNERS="SS FF" &&,flag_eco))
+TOP_bank_eco_EXTRA = flow/top/eco_round.tcl flow/top/bank_windows.tcl
+$(eval $(call top_after_place,bank_eco,flag_eco,export CORNERS="SS FF" &&,bank_eco))
 
 # fill, checks, final database, DEF, netlist and parasitics
-$(eval $(call top_after_place,final,flag_eco,,final))
+$(eval $(call top_after_place,final,bank_eco,,final))
 
 # Timing of both modes at SS, TT and FF, with the clock figures of mode
 # func, and the picture of the routed top
