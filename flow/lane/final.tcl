@@ -24,7 +24,4 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# The parasitics are extracted from this DEF by flow/extract.tcl.

@@ -91,9 +91,10 @@ lane_eco_command = export CORNERS="SS FF" && $(call lane_stage,eco)
 $(LANE_BUILD)/eco.odb: $(LANE_BUILD)/routed.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/eco.stamp,$(LANE_ECO_INPUTS),lane_eco_command)
 
-# fill, checks, final database and parasitics
-LANE_FINAL_INPUTS = $(call lane_scripts,final.tcl setup.tcl) $(LANE_BUILD)/eco.odb
-lane_final_command = $(call lane_stage,final)
+# fill, checks, final database, and the parasitics of its DEF
+LANE_FINAL_INPUTS = $(call lane_scripts,final.tcl setup.tcl) flow/extract.tcl flow/via_resistance.tcl $(LANE_BUILD)/eco.odb
+lane_final_command = $(call lane_stage,final) && \
+	$(call open_extract,$(LANE_BUILD)/final.def,$(LANE_BUILD)/final.spef,$(LANE_BUILD)/logs/extract.log)
 $(LANE_BUILD)/final.odb: $(LANE_BUILD)/eco.odb FORCE
 	@$(call run_stamped,$(LANE_BUILD)/final.stamp,$(LANE_FINAL_INPUTS),lane_final_command)
 

@@ -25,9 +25,13 @@
 #   at FF) and outputs (setup at SS, hold at SS and FF).
 #
 # The round's session holds SS and FF. clk_core is a primary clock, so its
-# latency is that of each corner.
+# latency is that of each corner. The parasitics are the open tools'
+# extraction, as sign-off's, and the SDC is read again once they are in,
+# so that the budgets' reference is the register at the mean arrival on
+# the extracted wires, as sign-off takes it.
 
 set block [ord::get_db_block]
+read_sdc $::env(SDC_FUNC)
 
 proc worst_slack_of {side corner args} {
   set paths [find_timing_paths {*}$args -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -72,19 +76,26 @@ foreach inst [$block getInsts] {
 }
 if {$root eq ""} { error "no root buffer of the top registers' tree" }
 set master [[$root getMaster] getName]
-if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_SL twin]} { error "root $master is not RVT" }
-replace_cell [get_cells [$root getName]] [get_lib_cells $twin]
-set root_net [[$root findITerm A] getNet]
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [$root_net getName]] \
-  -buffer_name core_window_delay -net_name core_window_net
-puts "reference branch: [$root getName] as $twin, one BUFx4f_ASAP7_75t_SL ahead of it"
-report_windows reference
+if {[string match *_ASAP7_75t_SL $master]} {
+  puts "reference branch: [$root getName] is $master already"
+} else {
+  if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_SL twin]} { error "root $master is not RVT" }
+  replace_cell [get_cells [$root getName]] [get_lib_cells $twin]
+  set root_net [[$root findITerm A] getNet]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [$root_net getName]] \
+    -buffer_name core_window_delay -net_name core_window_net
+  puts "reference branch: [$root getName] as $twin, one BUFx4f_ASAP7_75t_SL ahead of it"
+  report_windows reference
+}
 
 # Lane branch buffers
 # Every buffer of the lanes' tree that serves some lanes but not all is
 # sized in turn, the widest branches first and the leaves twice, since a
 # leaf's size also loads its neighbour's leaf net. Each is given the kit's
-# buffer that leaves the widest least margin over the lanes below it.
+# buffer that leaves the widest least margin over the lanes below it. A
+# resized buffer's nets are routed again, which moved a lane's windows by
+# up to 3 ps from the estimate, so the round runs a second time on its own
+# routed result, where a change must gain at least $bank_gain ps.
 set candidates {}
 foreach vt {R L SL} {
   foreach size {4f 5 6f 8 10 12 12f 16f} {
@@ -116,7 +127,7 @@ proc size_for_windows {name lanes} {
   foreach candidate $::candidates {
     replace_cell $cell [get_lib_cells $candidate]
     set margin [least_margin $lanes]
-    if {$margin > $best_margin} {
+    if {$margin > $best_margin + $::bank_gain} {
       set best $candidate
       set best_margin $margin
     }

@@ -4,10 +4,15 @@
 source [file dirname [info script]]/setup.tcl
 
 # The timer sees extracted wires only once they are read back from SPEF.
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $::env(BUILD)/$start.spef
-read_spef $::env(BUILD)/$start.spef
+# A round may bring its own parasitics ($spef).
+if {[info exists spef]} {
+  read_spef $spef
+} else {
+  set rules $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(BUILD)/$start.spef
+  read_spef $::env(BUILD)/$start.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,6 +1,6 @@
 # bde fill, checks and final database
 
-set start bank_eco
+set start bank_eco2
 set mode func
 source [file dirname [info script]]/setup.tcl
 
@@ -18,10 +18,7 @@ set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(BUILD)/reports/final_antenna.rpt
 report_design_area
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# The parasitics are extracted from this DEF by flow/extract.tcl.
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $::env(BUILD)/final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD)/final.spef

@@ -5,6 +5,9 @@ set mode $::env(MODE)
 set corner $::env(CORNERS)
 source [file dirname [info script]]/setup.tcl
 read_spef $::env(BUILD)/final.spef
+# The SDC again, so that the port budgets' reference is the register at the
+# mean arrival on the extracted wires, as sign-off takes it.
+read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
 
 set name [string tolower final_${mode}_$corner]
 set lines [list "mode $mode" "corner $corner"]

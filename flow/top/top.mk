@@ -65,7 +65,7 @@ TOP_VIEWS = $(addprefix $(TOP_LANE_DIR)/,bde_lane.lef bde_lane_ss.lib bde_lane_t
 TOP_COMMON = $(call top_scripts,views.tcl setup.tcl) flow/hold_repair.tcl constraints/bde.func.sdc constraints/bde.shift.sdc $(TOP_VIEWS)
 define top_after_place
 TOP_$(1)_INPUTS = $(call top_scripts,$(1).tcl) $(TOP_$(1)_EXTRA) $(TOP_COMMON) $(TOP_BUILD)/$(2).odb
-top_$(1)_command = $(3) $$(call top_stage,$(1))
+top_$(1)_command = $(3) $$(call top_stage,$(1)) $(5)
 $(TOP_BUILD)/$(4).odb: $(TOP_BUILD)/$(2).odb FORCE
 	@$$(call run_stamped,$(TOP_BUILD)/$(4).stamp,$$(TOP_$(1)_INPUTS),top_$(1)_command)
 endef
@@ -89,11 +89,17 @@ $(eval $(call top_after_place,eco,clock_eco,export CORNERS="SS FF" &&,eco))
 TOP_flag_eco_EXTRA = flow/top/eco_round.tcl flow/top/flag_trim.tcl
 $(eval $(call top_after_place,eco_shift,eco,export CORNERS="SS FF" &&,eco_shift))
 $(eval $(call top_after_place,flag_eco,eco_shift,export CORNERS="SS FF" &&,flag_eco))
-TOP_bank_eco_EXTRA = flow/top/eco_round.tcl flow/top/bank_windows.tcl
-$(eval $(call top_after_place,bank_eco,flag_eco,export CORNERS="SS FF" &&,bank_eco))
+# The bank round times on the open tools' extraction of its input, which
+# sign-off's matches.
+TOP_bank_eco_EXTRA = flow/top/eco_round.tcl flow/top/bank_windows.tcl flow/extract.tcl flow/via_resistance.tcl
+top_open_extract = $(call open_extract,$(TOP_BUILD)/$(1).def,$(TOP_BUILD)/$(1).open.spef,$(TOP_BUILD)/logs/extract_$(1).log,LANE_LEF=$(TOP_LANE_LEF))
+$(eval $(call top_after_place,bank_eco,flag_eco,$$(call top_open_extract,flag_eco) && export CORNERS="SS FF" &&,bank_eco))
+TOP_bank_eco2_EXTRA = $(TOP_bank_eco_EXTRA)
+$(eval $(call top_after_place,bank_eco2,bank_eco,$$(call top_open_extract,bank_eco) && export CORNERS="SS FF" &&,bank_eco2))
 
-# fill, checks, final database, DEF, netlist and parasitics
-$(eval $(call top_after_place,final,bank_eco,,final))
+# fill, checks, final database, DEF, netlist, and the parasitics of the DEF
+TOP_final_EXTRA = flow/extract.tcl flow/via_resistance.tcl
+$(eval $(call top_after_place,final,bank_eco2,,final,&& $$(call top_open_extract,final) && mv $(TOP_BUILD)/final.open.spef $(TOP_BUILD)/final.spef))
 
 # Timing of both modes at SS, TT and FF, with the clock figures of mode
 # func, and the picture of the routed top
