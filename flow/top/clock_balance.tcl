@@ -28,11 +28,19 @@ set div2_registers [clock_pins clk_div2]
 set div4_registers [clock_pins clk_div4]
 set fab_registers [clock_pins clk_fab]
 
+# The top's divided registers are judged by themselves against their band
+# (678.3 to 749.7 ps at SS). Stopping within 10 ps of 685 ps left clk_div4
+# at 676.9 ps in one build, and the later rounds took it to 674.0. They are
+# aimed at 692 ps instead and get a delay cell wherever that brings them
+# closer (a gap of 7.5 ps or more, half a cell), so they end within about
+# 8 ps of it; the crossing pairs with the top's clk_core registers (about
+# 610 ps) then stay within 100 ps.
+set top_divided_target [expr {$divided_target + 7}]
 set shortfall [expr {max(0.0, [mean_arrival $lane_core_pins] - $lane_core_target,
   [mean_arrival $lane_div2_pins] - $lane_div2_target, [mean_arrival $core_registers] - $core_target,
-  [mean_arrival $div2_registers] - $divided_target, [mean_arrival $div4_registers] - $divided_target)}]
+  [mean_arrival $div2_registers] - $top_divided_target, [mean_arrival $div4_registers] - $top_divided_target)}]
 puts [format "shortfall: %.1f ps" $shortfall]
-foreach name {core_target divided_target lane_core_target lane_div2_target} {
+foreach name {core_target divided_target top_divided_target lane_core_target lane_div2_target} {
   set $name [expr {[set $name] + $shortfall}]
 }
 
@@ -42,8 +50,8 @@ set div2_start [mean_arrival $div2_registers]
 delay_to [branch_driver {clock_core_common[0-9]*}] $lane_core_pins $lane_core_target lanes_core_balance
 delay_to [branch_driver {clock_lanes_div2[0-9]*}] $lane_div2_pins $lane_div2_target lanes_div2_balance
 delay_to [branch_driver {clock_core_registers[0-9]*}] $core_registers $core_target core_balance
-delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $divided_target div2_balance
-delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $divided_target div4_balance
+delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $top_divided_target div2_balance 7.5
+delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $top_divided_target div4_balance 7.5
 
 # clk_fab keeps its depth below the mux equal to the clk_div2 tree's.
 delay_to u_clocks.u_fab_mux.u_buffer $fab_registers \

@@ -66,13 +66,14 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 # Adds delay cells right behind a driver until the mean arrival at the
-# pins is within 10 ps of the target. Small gaps take a BUFx2.
-proc delay_to {driver pins target name} {
+# pins is within a tolerance (10 ps unless given) of the target. Small gaps
+# take a BUFx2.
+proc delay_to {driver pins target name {tolerance 10}} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 10} {incr round} {
     refresh_parasitics
     set gap [expr {$target - [mean_arrival $pins]}]
-    if {$gap < 10} break
+    if {$gap < $tolerance} break
     set cells [lrepeat [expr {max(1, int($gap / 30))}] $::delay_cell]
     if {$gap < 25} { set cells BUFx2_ASAP7_75t_SL }
     foreach cell $cells {
