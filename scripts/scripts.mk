@@ -24,7 +24,19 @@ else
 $(error SCRIPTS_STAGE is '$(SCRIPTS_STAGE)', not placed or final)
 endif
 
-.PHONY: scan-shift slvt-share flat-timing clock-report
+.PHONY: scan-shift slvt-share flat-timing clock-report top-floorplan-check
+
+# top outline, lane rows and channels
+# The channel limit is the specification's; a smaller one shows the check
+# failing.
+TOP_CHANNEL_MAX ?= 12
+top-floorplan-check:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@TOP_DEF=$(TOP_BUILD)/final.def TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_CHANNEL_MAX=$(TOP_CHANNEL_MAX) \
+	  $(VIEWER) -no_init -exit scripts/check_top_floorplan.tcl > $(SCRIPTS_BUILD)/top_floorplan.log 2>&1; \
+	  status=$$?; grep '^top floorplan' $(SCRIPTS_BUILD)/top_floorplan.log; \
+	  grep -q '^top floorplan: PASS' $(SCRIPTS_BUILD)/top_floorplan.log && test $$status -eq 0 || \
+	  { tail -5 $(SCRIPTS_BUILD)/top_floorplan.log; exit 1; }
 
 # scan shift
 scan-shift:
