@@ -1,6 +1,6 @@
 # bde fill, checks and final database
 
-set start bank_eco2
+set start scan_eco
 set mode func
 source [file dirname [info script]]/setup.tcl
 

@@ -99,7 +99,9 @@ $(eval $(call top_after_place,bank_eco2,bank_eco,$$(call top_open_extract,bank_e
 
 # fill, checks, final database, DEF, netlist, and the parasitics of the DEF
 TOP_final_EXTRA = flow/extract.tcl flow/via_resistance.tcl
-$(eval $(call top_after_place,final,bank_eco2,,final,&& $$(call top_open_extract,final) && mv $(TOP_BUILD)/final.open.spef $(TOP_BUILD)/final.spef))
+TOP_scan_eco_EXTRA = flow/top/eco_round.tcl flow/top/scan_tail.tcl
+$(eval $(call top_after_place,scan_eco,bank_eco2,export CORNERS="SS FF" &&,scan_eco))
+$(eval $(call top_after_place,final,scan_eco,,final,&& $$(call top_open_extract,final) && mv $(TOP_BUILD)/final.open.spef $(TOP_BUILD)/final.spef))
 
 # Timing of both modes at SS, TT and FF, with the clock figures of mode
 # func, and the picture of the routed top
