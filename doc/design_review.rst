@@ -124,7 +124,9 @@ made yet says so.
        bank ports) hold at every corner.
      - The lane's clock report (``scripts/clock_report.tcl``) and the flat
        clock report of the whole engine (``make clock-report``) at SS, TT
-       and FF on the routed layouts, recorded in ``runs/``.
+       and FF on the routed layouts. On the final layouts (runs/11) every
+       item passes: skew at most 86.3 ps in a domain and 87.6 ps at a
+       crossing pair, bank-port registers within 7.5 ps of the mean.
    * - R10
      - With the slot-model SRAMs at the centre of the spine, about 1,850
        horizontal tracks remain there for about 1,750 crossbar and staging

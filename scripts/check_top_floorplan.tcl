@@ -3,9 +3,9 @@
 # The specification's floorplan: a 2:1 die, four lanes on the north edge
 # (R0, bank pins up) and four on the south edge (MX, bank pins down), each
 # row's lanes at most TOP_CHANNEL_MAX um apart (12), and every bank port on
-# the lane pin it is wired to. Reads TOP_DEF with the kit's LEFs and the
-# lane's LEF (TOP_LANE_LEF); prints one line a figure and fails on any
-# fault.
+# the lane pin it is wired to, with no wire between them. Reads TOP_DEF with
+# the kit's LEFs and the lane's LEF (TOP_LANE_LEF); prints one line a figure
+# and fails on any fault.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -91,6 +91,9 @@ foreach bterm [$block getBTerms] {
   if {[$port_box xMax] < [$pin_box xMin] || [$port_box xMin] > [$pin_box xMax] ||
       [$port_box yMax] < [$pin_box yMin] || [$port_box yMin] > [$pin_box yMax]} {
     fault "[$bterm getName] does not lie on its lane pin"
+  }
+  if {[$net getWire] ne "NULL"} {
+    fault "[$bterm getName] has a wire to its lane pin"
   }
 }
 puts [format "top floorplan: %d bank ports, widest channel %.3f um (at most %s)" $ports $widest $channel_max]

@@ -26,7 +26,7 @@ endif
 
 .PHONY: scan-shift slvt-share flat-timing clock-report top-floorplan-check
 
-# top outline, lane rows and channels
+# top outline, lane rows, channels and bank ports
 # The channel limit is the specification's; a smaller one shows the check
 # failing.
 TOP_CHANNEL_MAX ?= 12
