@@ -9,6 +9,11 @@ VERILATOR := verilator
 VIEWER := openroad
 EXTRACTOR := openroad -no_init -exit
 
+# The router warns where one clock reaches two clock pins of a block's
+# Liberty model (the lane in mode shift); the top's constraint check
+# expects this warning there.
+ROUTER_ONE_CLOCK_PINS := STA-3792
+
 .PHONY: check-tools
 check-tools:
 	@for tool in poppy gatesyn laypnr eqcheck verilator signoff; do \
