@@ -24,7 +24,7 @@ else
 $(error SCRIPTS_STAGE is '$(SCRIPTS_STAGE)', not placed or final)
 endif
 
-.PHONY: scan-shift slvt-share flat-timing clock-report top-floorplan-check
+.PHONY: scan-shift slvt-share flat-timing clock-report top-floorplan-check top-constraints-check
 
 # top outline, lane rows, channels and bank ports
 # The channel limit is the specification's; a smaller one shows the check
@@ -37,6 +37,27 @@ top-floorplan-check:
 	  status=$$?; grep '^top floorplan' $(SCRIPTS_BUILD)/top_floorplan.log; \
 	  grep -q '^top floorplan: PASS' $(SCRIPTS_BUILD)/top_floorplan.log && test $$status -eq 0 || \
 	  { tail -5 $(SCRIPTS_BUILD)/top_floorplan.log; exit 1; }
+
+# top constraints in both modes, on the final layout
+# A mode fails on any warning or error between the markers, on a log
+# without the closing marker, and on an unconstrained endpoint that the
+# script can't explain. In mode shift scan_clk reaches both lane clock
+# pins, which the lane's model can't relate, and the warning about it is
+# expected: the lane's own sign-off times the paths between them.
+TOP_CHECK_CONSTRAINTS ?= constraints
+top-constraints-check:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@for mode in func shift; do \
+	  log=$(SCRIPTS_BUILD)/top_constraints_$$mode.log; \
+	  env $(top_env) MODE=$$mode TOP_CHECK_SDC=$(TOP_CHECK_CONSTRAINTS)/bde.$$mode.sdc $(ROUTER) scripts/check_top_constraints.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "top constraints $$mode: FAIL"; exit 1; }; \
+	  grep -q '^constraints: end' $$log || { echo "top constraints $$mode: FAIL, the check did not finish"; exit 1; }; \
+	  sed -n '/^constraints: begin/,/^constraints: end/p' $$log | grep -i -E 'warning|error' \
+	    | { if [ $$mode = shift ]; then grep -v '$(ROUTER_ONE_CLOCK_PINS)'; else cat; fi; } > $(SCRIPTS_BUILD)/top_constraints_$$mode.txt; \
+	  if [ -s $(SCRIPTS_BUILD)/top_constraints_$$mode.txt ]; then \
+	    head -20 $(SCRIPTS_BUILD)/top_constraints_$$mode.txt; echo "top constraints $$mode: FAIL"; exit 1; fi; \
+	  echo "top constraints $$mode: PASS"; \
+	done
 
 # scan shift
 scan-shift:
