@@ -51,7 +51,7 @@ test-early: ci-lane
 # recorded runs pin it at eight.
 signoff signoff-lane signoff-top: THREADS = 8
 signoff: signoff-lane signoff-top
-	$(MAKE) -k flat-timing clock-report slvt-share scan-shift four-state top-floorplan-check
+	$(MAKE) -k flat-timing clock-report slvt-share scan-shift four-state top-floorplan-check top-constraints-check
 
 signoff-lane: lane-final lane-views
 	$(SIGNOFF) run signoff/bde_lane.toml --out build/signoff/bde_lane $(SIGNOFF_ARGS)

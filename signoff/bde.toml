@@ -1,10 +1,6 @@
 include = "signoff/bde.limits.toml"
 design = "designs/bde.json"
 
-# The timing audit walks every port group of the top in one thread, which
-# takes hours at this size.
-patience = 5
-
 [files]
 synth = "build/bde/synth/bde.v"
 def = "build/bde/final.def"
