@@ -210,6 +210,13 @@ def clocks(arguments):
                               f"{corner} insertion of {domain} {mean:.1f} ps (target {target:g} ps, "
                               f"{target - margin:.1f} to {target + margin:.1f})")
 
+        # rising slew at the register clock pins
+        slew = number(figures, "clock_pin_slew_max_ps", verdict, what)
+        if slew is not None and corner == arguments.clock_slew_corner:
+            verdict.judge(slew <= arguments.clock_slew,
+                          f"{corner} clock-pin slew {slew:.1f} ps (at most {arguments.clock_slew:g}; "
+                          f"worst {figures.get('clock_pin_slew_worst', '')})")
+
         # bank-port registers
         offset = number(figures, "bank_offset_ps", verdict, what)
         count = number(figures, "bank_registers", verdict, what)
@@ -280,6 +287,8 @@ def main():
     clock.add_argument("--skew", type=float, default=100)
     clock.add_argument("--crossing-skew", type=float, default=100)
     clock.add_argument("--bank-offset", type=float, default=30)
+    clock.add_argument("--clock-slew", type=float, default=60)
+    clock.add_argument("--clock-slew-corner", default="TT")
     clock.set_defaults(run=clocks)
 
     arguments = parser.parse_args()

@@ -30,6 +30,8 @@ set falling [lmap pin [all_registers -fall_clock [all_clocks] -clock_pins] { get
 set arrival [dict create]
 set register_clock [dict create]
 set divider_registers 0
+set slew_worst 0.0
+set slew_worst_pin ""
 foreach pin [all_registers -clock_pins] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[string match u_clocks.u_divider.* $cell]} {
@@ -47,11 +49,18 @@ foreach pin [all_registers -clock_pins] {
   set early [figure [get_property $pin arrival_min_rise] "early arrival at $cell"]
   dict set arrival $cell [expr {($late + $early) / 2.0}]
   dict set register_clock $cell [lindex $clocks 0]
+  set slew [figure [get_property $pin slew_max_rise] "rising slew at $cell"]
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_worst_pin [get_full_name $pin]
+  }
 }
 
 # insertion and skew of each domain
 set lines [list "corner $corner" "mode $mode" "lane_spef $lane_spef" "top_spef $top_spef" {*}$annotation_lines]
 lappend lines "divider_registers $divider_registers"
+lappend lines [format "clock_pin_slew_max_ps %.1f" $slew_worst]
+lappend lines "clock_pin_slew_worst $slew_worst_pin"
 foreach domain $domains {
   set values {}
   set lane_values {}

@@ -109,10 +109,11 @@ flat-timing:
 # clock report
 # Insertion, skew and crossings of mode func, flat, at each corner. The
 # targets are those of the specification's clock trees, and insertion is
-# judged at SS only.
+# judged at SS only. The clock-pin slew bar at TT is sign-off's for the kit,
+# since its clocks check can't finish at the top.
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_TARGETS ?= --core-insertion 595 --divided-insertion 714 --insertion-tolerance 5 \
-	--skew 100 --crossing-skew 100 --bank-offset 30
+	--skew 100 --crossing-skew 100 --bank-offset 30 --clock-slew 60
 clock-report:
 	@$(if $(filter final,$(SCRIPTS_STAGE)),,echo "clock-report needs SCRIPTS_STAGE=final"; exit 1;) \
 	mkdir -p $(SCRIPTS_BUILD); \
