@@ -73,5 +73,52 @@ the standard-cell area without fill, taps or macros.
      - 0 (router's checker)
      - 7,271
 
-`Testbench and mutants <04_bench_and_mutants.rst>`_ records the bench and
-mutant runs, which have no layout.
+   * - `Lane for the top <08_lane_for_the_top.rst>`_
+     - bde_lane
+     - GDS, sign-off (SIGNOFF PASS)
+     - +39.0
+     - 0
+     - +4.8 (func, FF)
+     - 0
+     - 0
+     - 5,051.7
+   * - `Top clock balance <09_top_clock_balance.rst>`_
+     - bde
+     - GDS (flow's reports)
+     - -0.1
+     - not read
+     - -2.5 (func, FF)
+     - 0
+     - 0 (router's checker)
+     - 7,578
+   * - `Bank port windows <11_bank_windows.rst>`_
+     - bde
+     - GDS, sign-off
+     - +2.9
+     - 0
+     - +1.0 (func, FF)
+     - 0
+     - 0
+     - 7,443.8
+   * - `Whole sign-off of both levels <12_top_signoff.rst>`_
+     - bde_lane, bde
+     - GDS, whole sign-off (lane PASS, top FAIL on clocks, which its audit's time-out stopped)
+     - lane +39.0, top +2.9
+     - 0
+     - lane +4.8, top +1.0 (func, FF)
+     - 0
+     - 0
+     - 5,051.7 / 7,443.8
+
+`Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
+and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
+which have no layout.
+
+RTL freeze: the RTL is frozen at commit ``98103d2``, the last change under
+``rtl/``; runs 06 to 12 are built from it. As built, the top's die is
+511.248 x 255.624 um (130,687 um\ :sup:`2`) and each lane 106.812 x 72.090
+um (7,700 um\ :sup:`2`), with channels of 11.988 um between lanes.
+
+The lane and top rows marked sign-off take their figures from the sign-off
+command's report of that run (``runs/signoff.csv`` holds the recorded
+figures); the others are the flow's own reports.

@@ -1,6 +1,6 @@
 # Top constraints on the final layout, one mode at SS
 #
-# Sign-off's constraint audit needs longer than a session at the top, so
+# Sign-off's constraint audit needs over 8 hours at the top, so
 # this check stands in for it there. Any warning or error while the mode's
 # SDC is read or checked fails it in make, and so does an unconstrained
 # endpoint outside the two kinds below.

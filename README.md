@@ -18,40 +18,94 @@ review table (`doc/design_review.rst`) and the integration notes
 
 ## Status
 
-The design is **not signed off**. The open items stand in `signoff/pending`
-with their figures; the table below gives each target and the run that
-measured it.
+The lane (`bde_lane`) is **signed off**: its whole sign-off run ends in
+SIGNOFF PASS (`runs/12`). The top (`bde`) is **not signed off**; its open
+items stand in `signoff/pending` with their figures, and the table below
+gives each target and the run that measured it.
+
+The top's last whole sign-off run (`signoff run signoff/bde.toml --record`,
+on the final layout, `runs/12`) passed lock, size, structure, design,
+equiv, bench, coverage, gatesim, rtl, mutants, crossings, placement,
+corners, slack (48 of 48 items), lvs, drc, grid, power, macros, ir,
+routing, levels and goals. It ends in SIGNOFF FAIL only because clocks
+ended with an error at the time-out described below and had no pending
+row when the run started; the row has been added since.
+
+Six checks are open because the sign-off command can't judge them on this
+design. Each row in `signoff/pending` starts with 'tool:', and a check of
+our own stands in:
+
+* parasitics and electrical's port buffers, on the 7,688 bank ports. The
+  floorplan puts every lane bank pin on the die edge, and each top bank
+  port lies on the lane pin it is wired to, so those nets have no wire and
+  no top cell. The lane buffers and registers each bank pin itself, which
+  the lane's own sign-off passes. `make top-floorplan-check` holds every
+  bank port to its one lane pin with no wire between them.
+* sdc, exceptions, constrained and clocks, which read a timing audit that
+  traces the top's 9,060 ports one at a time, about 70 a minute, and stops
+  at its 60-minute time-out in each mode. `make top-constraints-check`
+  reads both modes' SDC on the final layout and fails on any warning,
+  check_setup finding or unexplained unconstrained endpoint, and the early
+  sign-off in CI passes sdc, exceptions and constrained on the synthesized
+  top. `make clock-report` covers insertion, skew, the bank-port registers
+  and the clock-pin slew at TT.
+
+The project's flat timing across both levels (`make flat-timing`) misses
+hold at the bank ports by up to 7.8 ps, so the design as a whole is not
+signed off either (see the table and `signoff/pending`).
+
+### RTL freeze
+
+The RTL is frozen at commit `98103d2`, the last change under `rtl/`. Every
+layout and run recorded since is built from it. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in
+`runs/` with it.
+
+As built: the top's die is 511.248 x 255.624 um (130,687 um²), 2:1, with
+four lanes on each long edge and channels of 11.988 um; each lane is
+106.812 x 72.090 um (7,700 um²), 3:2, with its core at 104.652 x 69.930 um.
+
+### Targets
+
+Timing is at the SS corner in mode `func` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +77.1 ps; top -5.6 ps on two divider enables | lane sign-off, `runs/06`; top sign-off, `runs/07` |
-| Hold at SS and FF | no negative slack | lane +6.1 ps (shift, FF); top -21.7 ps at lane bank pins (func, FF) | `runs/06`, `runs/07` |
-| Skew in a domain and at each crossing | 100 ps | lane 68 ps, crossing pairs 73 ps; top 27 ps, pairs 77 ps (SS) | `runs/06`, `runs/07` |
-| Insertion from `clk_core` at SS | 595 ps core, 714 ps divided | 684 ps core, 730 ps div2, 798 ps div4 | `runs/07` |
-| SLVT share of instances | at most 32% | 0.9% over the engine (placed netlists) | `scripts/slvt_share.py` |
-| Top outline | 2:1 | 511.0 x 255.5 um | `runs/03` |
-| Lane outline, starting utilization | 3:2, 58% | 106.76 x 72.09 um, 57.8% | `runs/02` |
-| Channels between lanes | at most 12 um | 11.6 um | `runs/03` |
-| Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | `runs/06`, `runs/07` |
-| Static IR drop | 1% lane, 2% top | lane 0.40% at 13.1 mW; top 1.15% (own estimate, lanes not loaded) | `runs/06`, `runs/07` |
+| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +39.0 ps; top +2.9 ps | lane and top sign-off, `runs/signoff.csv`, `runs/11` |
+| Hold at SS and FF | no negative slack | lane +4.8 ps (FF); top +6.1 / +4.3 / +1.0 ps at SS / TT / FF, both modes | same |
+| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 86.3 ps (clk_div2, SS) | `make clock-report`, `runs/11` |
+| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | 87.6 ps (top clk_div2 to clk_core, SS) | `make clock-report`, `runs/11` |
+| Bank-port registers against the clk_core mean | within 30 ps | 7.5 ps (SS), 4.5 (TT), 4.6 (FF) | `make clock-report`, `runs/11` |
+| Clock-pin slew at TT, flat | at most 60 ps (sign-off's bar for the kit) | 48.7 ps (an SRAM clock pin) | `make clock-report`, `runs/12` |
+| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 596.8 ps clk_core, 687.9 ps clk_div2, 687.6 ps clk_div4 | `make clock-report`, `runs/11` |
+| Flat timing across both levels, both modes, SS and FF | no negative slack | fails at the bank ports: hold -6.5 ps (SS) and -7.8 ps (FF) in `func`, -3.6 and -7.6 ps in `shift`; setup -4.1 ps at `stg_phase`; inside the lanes setup +30.0 ps, hold +4.8 ps | `make flat-timing`, `runs/11` |
+| SLVT share of instances over the engine | at most 32% | 19.58% of 328,242 | `make slvt-share`, `runs/11` |
+| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 (16 of its own, 8 in each lane) | `make scan-shift four-state`, `runs/11` |
+| Top outline, channels | 2:1, at most 12 um | 511.248 x 255.624 um, 11.988 um | `make top-floorplan-check`, `runs/11` |
+| Top constraints on the final layout, both modes | no SDC warning, no check_setup finding, no unconstrained endpoint | pass; the only unconstrained endpoints are 23 unloaded inputs and, in `func`, 80 SI pins behind the scan inputs | `make top-constraints-check`, `runs/12` |
+| Lane outline, utilization | 3:2, 58% at the floorplan | 106.812 x 72.090 um; 57.8% at the floorplan, 69.5% routed | lane sign-off, `runs/02` |
+| Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | both sign-offs |
+| Static IR drop | 1% lane, 2% top | lane 0.63%; top 1.02% on VDD, 1.05% on VSS (estimates, as the SRAM has a typical view only) | both sign-offs, `runs/12` |
+| Power | 3 mW a SRAM | lane 14.05 mW; top 151.2 mW with each lane at 14.05 mW (estimate, as above) | both sign-offs, `runs/12` |
+| DRC, LVS | no class of error beyond a stock block's | lane and top clean | both sign-offs |
 | Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 | bench, `runs/04` |
-| Lane size | 24,000 instances (ceiling 48,000) | 24,253 cells at `QUEUE_DEPTH` 16 | `runs/01` |
-| Top's own logic | 17,000 planned, ceiling 34,000 | 32,654 cells | `runs/05` |
-| Coverage | 90% of lines and branches | lane 99.0% and 98.6% | `runs/06` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 and control passing, on each level | `signoff/pending` |
-| DRC, LVS | no error beyond a stock block's | lane clean; top LVS clean, DRC not run | `runs/06`, `runs/07` |
+| Lane size | 24,000 instances (ceiling 48,000) | 24,204 cells from synthesis | lane sign-off |
+| Top's own logic | 17,000 planned, ceiling 34,000 | 32,578 cells from synthesis | top sign-off, `runs/12` |
+| Whole engine | about 209,000 instances | 226,115 logic cells from synthesis, the lane counted eight times | top sign-off (levels), `runs/12` |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.5% and 99.2%; toggles 91.1% | both sign-offs, `runs/10` |
+| Mutants | 26 of 30, 14 of 20 control | lane 27 and 18; top 28 and 19 | both sign-offs, `runs/10` |
 
-The lane's whole sign-off run fails only on mutants and on a gate-level
-simulation fault of the testbench that has since been fixed. The top's run
-is incomplete and misses hold at the lane bank pins, insertion delay, and
-its power and IR checks.
+Flat timing is the project's own view across the hierarchy. It takes the
+port budgets' reference among all 47,468 clk_core registers, most of them
+inside the lanes, where sign-off times the top with the lanes as Liberty
+models and the top's own registers as the reference; the two views differ
+by about 13 ps at the bank ports, and the bank ports meet sign-off's.
 
-The RTL is not frozen yet. The next work is a lane ECO that widens the bank
-ports' hold windows and drops the lane's root delay buffers, so that the top
-can meet hold at the bank pins and the 595 and 714 ps insertion targets,
-hold repair in mode `shift` at the top, a whole top run with the workload
-power of the lanes at their M6 pins, flat timing on the routed netlists,
-and tests for the remaining mutants.
+Known weaknesses, each with its test or run: a write held across a divided
+reset in the gearbox skid behaves as the interface document says but the
+plan does not spell out; the workload bound (8.98 against 9.0 cycles) and
+the 50-cycle reply bound leave little room; mutants lane 4, 5 and 19 and
+top 6 and 14 survive (`runs/10`).
 
 ## Building and testing
 
@@ -66,7 +120,11 @@ package `rumur`.
 | `make test` | the CI checks: sign-off of the RTL, testbench and mutants on both levels, the lane flow through global placement with its constraint, supply and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make bench` | the twelve testbench runs in the simulator (`make bench-verilator` in Verilator) |
 | `make model` | the message and lane pipeline models |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level |
+| `make signoff` | every level from a clean checkout to GDS with eight threads, the sign-off command on each level, then the project's own checks: flat timing, the clock report, the SLVT share, the scan shift and four-state simulations, and the top floorplan and constraint checks |
+
+Coverage of lines, branches and toggles runs in `make test`. The final
+parasitics of both levels are extracted by OpenROAD, as sign-off extracts
+them (`tools/README.rst` says why).
 
 `build/` is a scratch folder. Every stage is redone when the content of its
 inputs changes, and everything rebuilds from the committed files.
