@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include tb/bench.mk
+include tests/infra/infra.mk
 include models/model.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
@@ -22,7 +23,6 @@ help:
 # The parts are independent and run side by side.
 test:
 	$(MAKE) -j4 test-function test-lane-flow test-early
-	@echo "1 passed, 0 failed: make test"
 
 test-function: test-function-lane test-function-top coverage-toggles
 

@@ -14,7 +14,7 @@ infra-bench:
 	for bench in $(INFRA_BENCHES); do \
 	  log=$(INFRA_DIR)/$$bench.log; \
 	  $(SIMULATOR) -f tests/infra/$$bench.f $(INFRA_CELLS) --top $${bench}_tb --seed 1 > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && grep -q "^$$bench: 1 passed, 0 failed" $$log; then \
+	  if [ $$? -eq 0 ] && grep -q "^$$bench: PASS$$" $$log; then \
 	    echo "pass  $$bench"; else echo "FAIL  $$bench  ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed

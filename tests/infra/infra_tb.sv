@@ -393,9 +393,9 @@ module infra_tb;
     expect_true(2 * div2_edges >= core_cycle - 4 && 2 * div2_edges <= core_cycle + 4, "divided clock has extra or missing edges");
     $display("phase mismatches %0d, irregular periods %0d, divided edges %0d", phase_errors, irregular_periods, div2_edges);
     if (errors == 0) begin
-      $display("infra: 1 passed, 0 failed");
+      $display("infra: PASS");
     end else begin
-      $error("infra: 0 passed, 1 failed (%0d errors)", errors);
+      $error("infra: FAIL (%0d errors)", errors);
     end
     $finish;
   end

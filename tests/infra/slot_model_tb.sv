@@ -269,9 +269,9 @@ module slot_model_tb;
 
     $display("window: %0d checks, %0d wrong", window_checks, window_errors);
     if (errors == 0 && window_errors == 0) begin
-      $display("slot_model: 1 passed, 0 failed");
+      $display("slot_model: PASS");
     end else begin
-      $error("slot_model: 0 passed, 1 failed");
+      $error("slot_model: FAIL (%0d errors, %0d window errors)", errors, window_errors);
     end
     $finish;
   end
