@@ -1,6 +1,11 @@
 include = "signoff/bde.limits.toml"
 design = "designs/bde.json"
 
+# The constraint audit searches from every one of the 9,060 ports twice, at
+# about 0.45 s an input port, some 90 minutes a mode against a 60-minute
+# time-out, and the modes run one after the other.
+patience = 3
+
 [files]
 synth = "build/bde/synth/bde.v"
 def = "build/bde/final.def"
