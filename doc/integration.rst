@@ -7,54 +7,164 @@ each cluster. The host reaches the design's memories through the block's
 packet port on the west side, the block reaches the staging memory on the
 east side, and software configures it over AHB-Lite. The ports, packet
 formats, registers and reset outcomes are specified in *Ratline-BDE
-interface*. These notes give what the chip must supply and the rules it
-must keep.
+interface*. These notes give what the chip must supply, the rules it must
+keep, and the figures of the block as built.
+
+Every measured figure here comes from the final layouts of both levels in
+run 12 (*Whole sign-off of both levels*), from their sign-off runs, or from
+the project's checks on those layouts, and each names its source. The top
+is not signed off as a whole (section Known limits).
 
 Views
 -----
 
 The block is delivered as one hardened top that contains eight placed
-copies of the lane. The Makefile builds every view from a clean checkout.
-None of them has been built yet, and each build is recorded in ``runs/``.
+copies of the lane. ``make views`` copies the hand-off files, taken from
+the final databases of both levels, to ``build/views/`` and lists them in
+a ``MANIFEST``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Level
+     - Corners or modes
      - Use
-   * - GDS
-     - ``bde``, lanes merged
+   * - GDS, with the lane's GDS and the kit's cells merged
+     - ``bde``
+     -
      - chip assembly
-   * - LEF abstract
-     - ``bde``
-     - chip floorplan and routing
-   * - Liberty timing model
-     - ``bde``
-     - chip timing, mode ``func``
-   * - netlist and SPEF
-     - ``bde`` and ``bde_lane``
-     - flat timing and equivalence
-   * - SDC
-     - ``bde`` and ``bde_lane``, modes ``func`` and ``shift``
-     - budgets and clock definitions
-   * - LEF and Liberty
+   * - GDS
      - ``bde_lane``
+     -
+     - the lane alone, as merged into the top
+   * - LEF abstract
+     - ``bde_lane``
+     -
+     - placement and routing of the top with its lanes as macros
+   * - Liberty timing model, with the mean latency of the port registers
+       beside it
+     - ``bde_lane``
+     - SS, TT, FF
      - timing of the top with its lanes as macros
+   * - final netlist
+     - ``bde`` and ``bde_lane``
+     -
+     - flat timing and equivalence
+   * - netlist with supply pins
+     - one of the final netlists, as ``MANIFEST`` names it
+     -
+     - LVS and power
+   * - SPEF
+     - ``bde`` and ``bde_lane``
+     - SS, TT, FF
+     - flat timing
+   * - SDC
+     - ``bde`` and ``bde_lane``
+     - ``func`` and ``shift``
+     - budgets and clock definitions
    * - crossing report
      - ``bde``, flat
+     -
      - worst slack and inter-clock skew of each clock crossing
+
+The kit has one set of extraction rules, so the SPEF files of a level
+carry the same parasitics at every corner (184.8 pF of wire at the top,
+top sign-off of run 12). The lane's SDC adds a source latency and
+inter-clock uncertainties that time its crossings as the top clocks it,
+and its Liberty views are written without them.
+
+The kit has only a typical view of ``fakeram_256x128``, and no layout of
+it. Three of the views and figures rest on that:
+
+* the top's timing at SS and FF, where the SRAM's arcs are the typical
+  ones with a 10% derate,
+* the top's power and static IR drop below, which are estimates,
+* the merged GDS, in which ``fakeram_256x128`` is an empty cell that the
+  chip must fill with the SRAM's real layout.
+
+The lane contains no SRAM, so its views don't depend on this model. No
+LEF abstract or Liberty model of the whole block is written. The merged
+GDS carries a label on every pin of the top (9,058 signal pins and the two
+supplies), so the chip floorplan can take the block's outline and pins
+from it.
 
 Placement
 ---------
 
-The block is 444 x 222 um. Four lanes sit on the north edge and four on the
-south edge, each with its bank ports on the block's outer edge, so each
-cluster must be placed against its own lane. The LEF gives the position of
-each bank's pins, bank *b* belonging to lane *b*/4. Host, AHB, reset, scan and
-``sched_start`` pins are on the west edge and the staging port on the east
-edge. The block routes signals on M1 to M7 and its power mesh is on M8 and
-M9.
+The block is 511.248 x 255.624 um. Four lanes sit on the north edge and
+four on the south edge, each with its bank ports on the block's outer
+edge, so each cluster must be placed against its own lane. Bank *b*
+belongs to lane *b*/4.
+
+.. list-table:: Lanes in the final top (lower-left corner of the outline)
+   :header-rows: 1
+
+   * - Lane
+     - x (um)
+     - y (um)
+     - Orientation
+     - Bank edge
+   * - ``u_lane0``, ``u_lane1``, ``u_lane2``, ``u_lane3``
+     - 23.760, 142.560, 261.360, 380.160
+     - 183.534
+     - R0
+     - north
+   * - ``u_lane4``, ``u_lane5``, ``u_lane6``, ``u_lane7``
+     - 23.760, 142.560, 261.360, 380.160
+     - 0
+     - MX
+     - south
+
+The lanes are 106.812 x 72.090 um with channels of 11.988 um between
+them. Each top bank port lies exactly on the lane pin that it is wired to,
+on the same layer and with the same shape, and the two meet without a
+wire. The top therefore has no cell and no wire on the 7,688 bank nets,
+and the lane's own buffer and register stand behind each of them.
+
+.. list-table:: Pins of the top, final DEF
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+   * - ``bank_*``, 3,844 on each edge
+     - north (lanes 0 to 3) and south (lanes 4 to 7)
+     - M3 (2,200) and M5 (1,644) on each edge
+   * - ``clk_core``, ``clk_fab``, resets, ``scan_*``, ``sched_start``,
+       ``host_*``, ``ahb_*``
+     - west
+     - M4 and M6
+   * - ``stg_*``
+     - east
+     - M4 and M6
+   * - ``VDD``, ``VSS``
+     - straps across the die, and stubs at the west and east edges
+     - M9 straps, M8 stubs
+
+The clock ports sit near the middle of the west edge, ``clk_core`` at y =
+128.412 um on M4 and ``clk_fab`` at y = 123.088 um on M6. The block routes
+signals on M2 to M7, and its supply mesh is on M8 and M9.
+
+.. list-table:: Pins of the lane, lane LEF (edges as placed in R0)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+   * - 960 bank signals and ``bank_up``
+     - north (bank edge)
+     - M3 (550) and M5 (411)
+   * - 334 spine signals, ``clk_core``, ``clk_div2``, ``rst_core_n``,
+       ``rst_div2_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south (spine edge)
+     - M3 (204) and M5 (151)
+   * - ``VDD``, ``VSS``
+     - 12 straps each across the lane
+     - M6
+
+The lane's obstructions cover M1 to M6 over its whole outline, so the top
+routes over a lane on M7 only.
 
 Clocks
 ------
@@ -64,11 +174,105 @@ The chip supplies two clocks. ``clk_core`` comes from the chip PLL at
 may be asynchronous to it. ``clk_div2`` and ``clk_div4`` are made inside
 the block and are not brought out.
 
-Inside the block the insertion delay from the ``clk_core`` pin is 595 ps
-to core-clock flops and 714 ps to divided-clock flops, at the SS corner.
-These values match the clusters, so the chip's tree must reach the block's
-``clk_core`` pin at the same time as it reaches the clusters' clock roots.
-The bank-port budgets below assume this.
+The block is built so that the insertion delay from the ``clk_core`` pin
+is 595 ps to core-clock flops and 714 ps to divided-clock flops at the SS
+corner, with each mean within 5%. These values match the clusters, so the
+chip's tree must reach the block's ``clk_core`` pin at the same time as it
+reaches the clusters' clock roots. The bank-port budgets below assume
+this. The flat clock report (``make clock-report`` on the final layouts of
+run 12) measures the means over all registers of each clock, lanes
+included.
+
+.. list-table:: Mean insertion from the block's clock pins, flat, ps
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 47,468
+     - 596.8
+     - 436.1
+     - 345.6
+   * - ``clk_div2``
+     - 11,939
+     - 687.9
+     - 490.8
+     - 379.7
+   * - ``clk_div4``
+     - 1,450
+     - 687.6
+     - 497.4
+     - 392.6
+   * - ``clk_fab`` (from ``clk_fab``)
+     - 123
+     - 632.2
+     - 467.6
+     - 377.9
+
+Skew within a domain is at most 86.3 ps (``clk_div2`` at SS), and the
+7,688 bank-port registers are within 7.5 ps of the ``clk_core`` mean at
+SS, 4.5 ps at TT and 4.6 ps at FF. The lane clock pins are reached as
+follows.
+
+.. list-table:: Arrival at the lane clock pins, flat clock report, ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, eight lanes
+     - ``clk_div2``, eight lanes
+     - ``clk_div2`` after ``clk_core``
+   * - SS
+     - 408.4 to 414.3
+     - 559.8 to 572.5
+     - 148.3 to 161.3
+   * - TT
+     - 303.2 to 306.2
+     - 401.0 to 405.6
+     - 95.8 to 102.2
+   * - FF
+     - 242.2 to 244.8
+     - 307.7 to 311.1
+     - 63.4 to 68.9
+
+The lane's Liberty model gives the earliest and latest register behind
+each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The
+top aligns each lane pin with the mean latency of the lane's port
+registers instead, which the lane writes beside its Liberty views. The
+table gives both, with the Liberty values at a 20 ps input transition.
+
+.. list-table:: Clock latency inside the lane, lane views of run 12, ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, Liberty min / max
+     - ``clk_core``, bank registers' mean
+     - ``clk_div2``, Liberty min / max
+     - ``clk_div2``, spine registers' mean
+   * - SS
+     - 161.7 / 250.3
+     - 172.0
+     - 110.8 / 127.2
+     - 110.5
+   * - TT
+     - 116.8 / 176.2
+     - 122.7
+     - 79.4 / 91.9
+     - 78.0
+   * - FF
+     - 90.6 / 134.0
+     - 95.5
+     - 61.2 / 71.7
+     - 60.4
+
+Note that the lane's SDC assumes ``clk_div2`` reaches its pin 123 ps after
+``clk_core`` at SS and 68 ps at FF. In this top the offset is up to 161
+ps at SS, and the lanes' gearbox crossings are closed by the flat clock
+report, which times them with the real offset (worst setup slack 30.0 ps,
+``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS). A top that reuses the
+lane views must check these crossings in the same way.
 
 Clusters
 --------
@@ -83,7 +287,42 @@ bank's read data is also wired to ``bank_mem_rdata``. It must arrive there
 
 The bank ports are registered at the lane pins. The cluster and the wiring
 to it may use 610 ps of each 937.5 ps cycle on inputs and on outputs,
-measured from the mean clock arrival at the port registers.
+measured from the mean clock arrival at the port registers, with a minimum
+delay of 0 ps for hold. The table gives the slack that the final top
+leaves at each lane's bank pins with these budgets. Note that the hold
+margins at FF are a few ps, and that the flat timing of both levels misses
+them (section Known limits).
+
+.. list-table:: Slack at each lane's bank pins, final top, run 11, ps
+   :header-rows: 1
+
+   * - Lane
+     - Inputs: setup SS / hold SS / hold FF
+     - Outputs: setup SS / hold SS / hold FF
+   * - ``u_lane0``
+     - +3.7 / +9.5 / +1.5
+     - +43.1 / +18.8 / +6.7
+   * - ``u_lane1``
+     - +3.1 / +10.0 / +1.5
+     - +43.6 / +18.2 / +6.7
+   * - ``u_lane2``
+     - +5.1 / +8.0 / +3.4
+     - +41.6 / +20.3 / +5.1
+   * - ``u_lane3``
+     - +5.2 / +7.9 / +2.1
+     - +41.5 / +20.3 / +6.3
+   * - ``u_lane4``
+     - +6.8 / +6.1 / +1.3
+     - +39.6 / +21.9 / +6.9
+   * - ``u_lane5``
+     - +4.2 / +8.8 / +1.0
+     - +42.4 / +19.4 / +7.2
+   * - ``u_lane6``
+     - +5.0 / +8.1 / +3.2
+     - +41.7 / +20.2 / +5.3
+   * - ``u_lane7``
+     - +4.7 / +8.5 / +2.8
+     - +42.1 / +19.8 / +5.7
 
 A cluster must present no strobe while its lane's ``bank_up`` is low.
 ``bank_up`` is a registered ``clk_core`` output, one bit a lane, and a
@@ -95,6 +334,48 @@ counts steps and wraps at ``SCHED_LENGTH`` by itself, so one pulse is
 enough while the schedule repeats unchanged. The slot model must describe
 that same schedule, or host accesses will retry more often than needed. A
 wrong forecast never costs data, because the design's access always wins.
+
+Port budgets
+------------
+
+Each budget is the share of the period taken outside the block, counted
+from the mean arrival of that clock at the block's registers. The chip's
+registers on the other side must be clocked at that time too. The minimum
+delay is 0 ps on every port with a hold check.
+
+.. list-table:: Mode ``func``, top SDC and sign-off configuration
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, in and out
+   * - ``bank_cl_*``, ``bank_mem_*``, ``bank_up``
+     - ``clk_core``
+     - 610 ps of 937.5 ps
+   * - ``sched_start``, ``host_phase``, ``stg_phase``, ``host_up``,
+       ``stg_up``
+     - ``clk_core``
+     - 562.5 ps
+   * - ``host_in_*``, ``host_out_*``
+     - ``clk_div4``
+     - 1,690 ps of 3,750 ps
+   * - ``stg_req_*``, ``stg_rsp_*``
+     - ``clk_div2``
+     - 940 ps of 1,875 ps
+   * - ``ahb_*``
+     - ``clk_fab``
+     - 1,000 ps of 2,500 ps
+   * - ``rst_core_n``, ``rst_div_n``, ``rst_fab_n``
+     - none
+     - reach their synchronizers within 937.5, 1,875 and 2,500 ps, no hold
+       check
+   * - ``scan_in``, ``scan_out``
+     - none
+     - ``scan_in`` within 10 ns, ``scan_out`` not timed
+
+In mode ``shift`` the other ports are timed against the 10 ns test clock
+on ``clk_core``, with 4 ns outside on inputs and on outputs, and the
+resets must reach their synchronizers within 10 ns.
 
 Host and staging ports
 ----------------------
@@ -124,13 +405,20 @@ registered ``clk_core`` outputs.
 
 For example, if ``clk_core`` cycles are counted from 0 and ``clk_div4``
 rises at the end of cycle 3, ``host_phase`` is high in cycles 3, 7, 11 and
-so on, and ``stg_phase`` in cycles 1, 3, 5 and so on. Logic outside that runs on
-``clk_core`` changes the host inputs and samples the host outputs only on
-the edge at the end of a ``host_phase`` cycle. These are then four-cycle
-paths, of which the chip's side may use 1.69 ns. The staging port works
-the same way with ``stg_phase``, as two-cycle paths with 0.94 ns on the
-chip's side. The phase is taken from the outputs, not counted from reset,
-because the divider restarts at every power-on reset.
+so on, and ``stg_phase`` in cycles 1, 3, 5 and so on. Logic outside that
+runs on ``clk_core`` changes the host inputs and samples the host outputs
+only on the edge at the end of a ``host_phase`` cycle. These are then
+four-cycle paths, of which the chip's side may use 1.69 ns. The staging
+port works the same way with ``stg_phase``, as two-cycle paths with 0.94 ns
+on the chip's side. The phase is taken from the outputs, not counted from
+reset, because the divider restarts at every power-on reset.
+
+The budgets of these ports count from the mean of the divided clocks,
+which reach their registers about 91 ps after the ``clk_core`` mean at SS
+(687.6 ps for ``clk_div4`` and 687.9 ps for ``clk_div2``, against 596.8
+ps). A chip register on ``clk_core`` that is clocked with the clusters
+therefore samples the block's outputs about 91 ps earlier than the budget
+assumes, and its launches reach the block that much earlier.
 
 While ``host_up`` is low the host must drop every outstanding reply and
 any part-sent command packet, and while ``stg_up`` is low the staging
@@ -175,6 +463,14 @@ therefore still take a transfer in the first few cycles after its reset
 input falls, and logic outside should treat such a transfer like any other
 transfer that the reset cuts off.
 
+At power-on the divider is cleared once and then keeps running, and the
+core domain is released only after the divided reset has reached and
+cleared every lane. The top re-times both resets through the same number
+of registers to each lane, so all eight lanes leave reset in the same
+cycle. The number of cycles from the
+release of ``rst_core_n`` to ``bank_up`` is not fixed, because of the
+joint-reset rule, and the chip must wait for ``bank_up`` itself.
+
 During a divided-domain reset the lanes still write the host words they
 hold, but the transactions they belong to get no reply. The host must
 therefore treat every write that was outstanding at the reset as written
@@ -199,38 +495,140 @@ Power
 
 The block's supply mesh is on M8 and M9, and the chip grid connects to it
 there. Static IR drop inside the block is held to 3% of the supply on each
-rail, 1% inside each lane and 2% in the top. The chip's own drop above the
-mesh is not part of this budget.
+rail, 1% inside each lane from its M6 pins and 2% in the top from its M9
+pins down to the lane and SRAM pins. The chip's own drop above the mesh is
+not part of this budget.
 
-The top's analysis takes each lane as a macro drawing its workload power
-at its M6 pins. That figure, and the block's total, will be recorded in
-``runs/`` and the README once a lane has been routed and run on the
-workload.
+Power is taken on the workload run of the testbench at TT in mode
+``func``. The top's analysis takes each lane as a macro drawing the power
+of the lane's own run at its M6 pins.
 
-.. list-table::
+.. list-table:: Power, sign-off of both levels in run 12
    :header-rows: 1
 
    * - Load
      - Count
-     - Power each
-   * - ``fakeram_256x128``
-     - 6
-     - 3 mW (estimate, typical-only model)
+     - Power
    * - ``bde_lane``
      - 8
-     - not yet measured
-   * - top's own logic
-     - 1
-     - not yet measured
+     - 14.05 mW each, 112.4 mW in all
+   * - ``fakeram_256x128``
+     - 6
+     - 27.5 mW in all (estimate), 9.5 mW from the SRAM's typical Liberty
+       view and 3 mW each from the top's sign-off configuration
+   * - top's own cells
+     - 59,242
+     - 11.4 mW (clock tree 3.2, registers 4.2, logic 4.0)
+   * - block
+     -
+     - 151.2 mW (estimate)
+
+.. list-table:: Static IR drop, sign-off of both levels in run 12
+   :header-rows: 1
+
+   * - Level
+     - Worst drop
+     - Budget
+   * - lane, from its M6 pins
+     - 0.63% on VSS (4.40 mV), 0.53% on VDD (3.72 mV)
+     - 1%
+   * - top, from the M9 pins to the lane and SRAM pins (estimate)
+     - 1.05% on VSS (7.32 mV, at ``u_lane6``), 1.02% on VDD (7.17 mV, at
+       ``u_lane1``)
+     - 2%
+
+The two levels add to at most 1.68% of the 3% budget.
 
 Scan
 ----
 
 Test holds ``scan_mode`` high. The ``clk_core`` pin then drives every flop
-at up to 100 MHz, with the divider bypassed. ``scan_en`` selects shift. The
-block has 80 chains on ``scan_in[79:0]`` and ``scan_out[79:0]``. Index
-8\ *k* + *j* is chain *j* of lane *k*, and indices 64 to 79 are the top's
-own. A chain holds at most 1,000 flops and stays inside one clock tree.
-The reset synchronizers and the divider are not on any chain. Only shift
-is timed in the block's constraints, and the block needs a power-on reset
-after test.
+at up to 100 MHz, with the divider bypassed and the ``clk_fab`` pin
+unused. ``scan_en`` selects shift. The block has 80 chains on
+``scan_in[79:0]`` and ``scan_out[79:0]``. Index 8\ *k* + *j* is chain *j*
+of lane *k*, and indices 64 to 79 are the top's own. A chain holds at most
+1,000 flops and stays inside one clock tree. The 15 flops of the divider
+and the reset synchronizers are on no chain.
+
+.. list-table:: Chains of the final netlists (run 12)
+   :header-rows: 1
+
+   * - Index
+     - Clock tree
+     - Flops
+     - Output
+   * - 8\ *k* + 0 to 8\ *k* + 5
+     - lane ``clk_core``
+     - 847
+     - inverted
+   * - 8\ *k* + 6
+     - lane ``clk_core``
+     - 845
+     - inverted
+   * - 8\ *k* + 7
+     - lane ``clk_div2``
+     - 840
+     - true
+   * - 64
+     - ``clk_core``
+     - 50
+     - true
+   * - 65 to 74
+     - ``clk_div2``
+     - 474
+     - true
+   * - 75
+     - ``clk_div2``
+     - 471
+     - inverted
+   * - 76, 77, 78
+     - ``clk_div4``
+     - 484, 484, 482
+     - true
+   * - 79
+     - ``clk_fab``
+     - 121
+     - inverted
+
+The kit's scan flops have an inverted output only, so a chain with an odd
+number of flops gives out its input inverted. A shift goes as follows:
+
+#. Hold ``scan_mode`` and ``scan_en`` high and the three resets high
+   (released), with ``clk_core`` running at up to 100 MHz.
+#. Shift for at least 847 cycles, the longest chain, with ``scan_in``
+   changing after each rising edge and ``scan_out`` sampled before the next.
+#. Bring ``scan_mode`` low and give the block a power-on reset before any
+   functional use.
+
+The project's scan shift simulation (``make scan-shift``) runs this on the
+final netlists and passes through all 80 chains of the top and the 8 of
+the lane (runs 11 and 12). Only shift is timed in the block's
+constraints, and capture is not signed off.
+
+Known limits
+------------
+
+* The top is not signed off. Its last whole sign-off run (run 12) ended in
+  SIGNOFF FAIL on clocks, whose timing audit stopped at its time-out, as
+  did the audit behind sdc, exceptions and constrained. Parasitics and
+  electrical stay open on the 7,688 bank nets and ports, which have no
+  wire and no top cell by design, and the top floorplan check stands in
+  for the top's side of them.
+* The flat timing of both routed levels misses hold at the bank ports by
+  up to 6.5 ps at SS and 7.8 ps at FF in mode ``func`` (3.6 and 7.6 ps in
+  mode ``shift``) and setup at ``stg_phase`` by 4.1 ps, where sign-off,
+  which times the lanes by their Liberty models, meets both (run 11).
+* The bank-port windows were balanced on this placement. A rebuild that
+  moves the top's placement can leave hold misses at the bank inputs at
+  FF that the ECO rounds do not see, as one such rebuild did by 7.2 ps
+  (run 11).
+* The SRAM has a typical view and no layout, so the top's SS and FF
+  timing through it, its power and its IR drop are estimates, and the
+  merged GDS holds an empty SRAM cell.
+* The lane's constraints assume a smaller ``clk_div2`` offset at its pins
+  than this top gives, and only the flat clock report times the lanes'
+  crossings with the real one (section Clocks).
+* Sustained 256-byte writes take 8.98 ``clk_div4`` cycles a write against
+  the limit of 9.0 (run 4), so the workload has little room.
+* No LEF abstract or Liberty model of the whole block is delivered.
+* Capture in test mode is not timed or signed off.

@@ -14,11 +14,14 @@ the chip, each of the sixteen clusters has one lane.
 
 The block is built in ASAP7 at a 1.0667 GHz core clock. It is a top
 (``bde``) and one hardened lane partition (``bde_lane``), which the top
-places eight times. We plan on about 24,000 instances a lane and 17,000 of
-the top's own, 209,000 in all, and six ``fakeram_256x128`` SRAMs. What is
-seen at the ports and registers, packet formats, outcomes and resets
-included, is given in *Ratline-BDE interface*, and a testbench is written
-from that document. This one explains how the block is built and why.
+places eight times. We planned on about 24,000 instances a lane and 17,000
+of the top's own, 209,000 in all, and six ``fakeram_256x128`` SRAMs.
+Synthesis gives 24,204 cells a lane and 32,578 of the top's own, about
+226,000 in all, and section Floorplan explains why the top came out
+larger. What is seen at the ports and registers, packet formats, outcomes
+and resets included, is given in *Ratline-BDE interface*, and a testbench
+is written from that document. This one explains how the block is built
+and why.
 
 Clocks
 ------
@@ -395,48 +398,270 @@ Posted staging writes
 Floorplan
 ---------
 
+The sizes and places below are those of the final layouts of run 12
+(*Whole sign-off of both levels*), read from the final DEF of each level.
+A rebuild that changes the top's clock trees keeps the outline and the
+macro places, but it can move the top's own cells and change their count.
+
 Lane
 ~~~~
 
-The lane outline comes from the planned size. 24,000 instances at about
-0.13 um\ :sup:`2` give 3,100 um\ :sup:`2` of cells, and at the starting
-utilization of 58% that is 5,400 um\ :sup:`2`. With the 3:2 ratio this is
-a 90 x 60 um lane, and the 90 um edge faces the cluster. The outline is
-reset from the first synthesis and rounded to the row and site grid.
+The plan started from 24,000 instances at about 0.13 um\ :sup:`2`, which
+at the starting utilization of 58% and a 3:2 ratio gave a 90 x 60 um lane.
+The floorplan now sizes the lane from the synthesized netlist. Synthesis
+gives 24,204 cells and 3,739.4 um\ :sup:`2` (0.154 um\ :sup:`2` a cell),
+and the scan swap, which replaces each flop by its larger scan twin, brings
+this to 4,232.7 um\ :sup:`2`. Divided by 0.58 and fitted at 3:2 to the
+site and row grid, that is a core of 104.652 x 69.930 um (259 rows, 7,318
+um\ :sup:`2`). With 1.08 um on each side the die is 106.812 x 72.090 um
+(7,700 um\ :sup:`2`), and the 106.812 um edge faces the cluster. The core
+starts at 57.8%, and the routed lane's 5,051.7 um\ :sup:`2` of cells,
+taps and fill aside, fill 69% of it (run 12).
 
-The bank edge carries 961 pins (960 bank signals and ``bank_up``). They are
-placed on M3 and M5 at the die boundary, about 480 on each layer. That is
-a pitch of about 0.19 um on each layer, or five M3 tracks and four M5
-tracks. The port registers sit in the rows right behind them. The 334 spine
-signals go on the opposite edge.
+The bank edge carries 961 pins (960 bank signals and ``bank_up``) at the
+die boundary. Of these, 550 are on M3, mostly 0.216 um (six tracks)
+apart, and 411 on M5, 0.192 or 0.240 um (four or five tracks) apart, with
+gaps at the M5 straps. The port registers sit in the rows right behind them. The
+opposite edge carries the 334 spine signals, both clocks, both resets and
+the 17 scan pins, 355 pins in all on M3 and M5.
 
 Top
 ~~~
 
-The top is 444 x 222 um (2:1). Four lanes are placed on the north edge in
-R0 with their bank pins up, and four on the south edge in MX with their
-bank pins down. With 12 um channels the lane row is 4 x 90 + 3 x 12 =
-396 um, which leaves 24 um at each end. The spine between the two rows is
-222 - 2 x 60 = 102 um high, which fits the 84 um tall SRAMs upright with
-18 um to spare.
+The die follows from the lane outline. Four lanes sit in a row with 12 um
+channels between them and 24 um at each end, so the die is 4 x 106.812 + 3
+x 12 + 2 x 24 = 511.248 um wide. Its height is the larger of half the width
+and two lanes plus a 102 um spine, which holds the 84 um SRAMs upright with
+9 um above and below. Half the width is larger, so the die is 511.248 x
+255.624 um (130,687 um\ :sup:`2`, 2:1) and the spine is 255.624 - 2 x
+72.090 = 111.444 um high. The plan's 90 x 60 um lane gave 444 x 222 um by
+the same rules.
+
+Lanes 0 to 3 are placed on the north edge in R0 with their bank pins up,
+and lanes 4 to 7 on the south edge in MX with their bank pins down, from
+west to east. Macros are placed on a 0.432 um grid, the least common
+multiple of the site width and the M3, M4 and M5 pitches, which rounds the
+lane pitch down to 118.800 um. The channels are therefore 11.988 um wide,
+and the lane rows leave 23.760 um at the west end and 24.276 um at the east
+end.
+
+.. list-table:: Lanes, lower-left corner of the placed outline
+   :header-rows: 1
+
+   * - Lanes
+     - x (um)
+     - y (um)
+     - Orientation
+     - Bank edge
+   * - ``u_lane0`` to ``u_lane3``
+     - 23.760, 142.560, 261.360, 380.160
+     - 183.534
+     - R0
+     - north
+   * - ``u_lane4`` to ``u_lane7``
+     - 23.760, 142.560, 261.360, 380.160
+     - 0
+     - MX
+     - south
 
 The four host-side SRAMs sit at the west end beside the parser and reply
 builder. The two slot-model SRAMs sit at the east end of the spine, past
 the last crossbar tap, where only the staging buses run past them. At the
 centre they would leave about 1,850 horizontal tracks for about 1,750
-crossbar and staging wires. The window runs west along the spine with the
-same number of register stages to each lane, and ``WINDOW_LEAD`` covers
-them. The staging port logic sits in the east margin, and the crossbar has
-a register stage at each lane.
+crossbar and staging wires. Every SRAM stands upright at y = 86.400 um,
+14.310 um above the south lane row and 13.134 um below the north one, with
+its pins facing west and at least 18.272 um in front of it for its
+registers and hold buffers. The west group starts 35.856 um in, so that the
+parser and the reply builder fit in front of it. The east pair ends
+8.096 um short of the east edge, so that the staging pins there keep a way
+into the spine on M2 and M4.
 
-The top's own cells are about 17,000 x 0.13 = 2,210 um\ :sup:`2`
-(estimate), which is about 5% of the 45,288 um\ :sup:`2` spine. The six
-SRAMs add 6 x 16.72 x 84 = 8,427 um\ :sup:`2`. Taken over all the area
-outside the lanes (55,368 um\ :sup:`2`), cells and SRAMs fill about 19%.
-The spine's size is set by the 2:1 outline and the SRAM height, not by the
-top's logic, and we leave it at that rather than pad it.
+.. list-table:: SRAMs, lower-left corner, all in R0
+   :header-rows: 1
 
-Lanes route M1 to M6 and the top M1 to M7. M8 and M9 carry power.
+   * - Instance (below ``u_engine``)
+     - Unit
+     - x (um)
+   * - ``u_reply_buffer.g_macro[0].u_sram.u_macro``
+     - read-reply buffer
+     - 35.856
+   * - ``u_reply_buffer.g_macro[1].u_sram.u_macro``
+     - read-reply buffer
+     - 70.848
+   * - ``u_write_buffer.u_sram_high.u_macro``
+     - verified-write buffer
+     - 105.840
+   * - ``u_write_buffer.u_sram_low.u_macro``
+     - verified-write buffer
+     - 140.832
+   * - ``u_slot_model.u_sram_even.u_macro``
+     - slot model
+     - 451.440
+   * - ``u_slot_model.u_sram_odd.u_macro``
+     - slot model
+     - 486.432
+
+The window runs west along the spine with the same number of register
+stages to each lane, and ``WINDOW_LEAD`` covers them. The crossbar has a
+register stage at each lane. As placed, the reply builder and the register
+block sit at the west edge in front of the SRAMs, the parser and the write
+buffer's logic around the west SRAMs, the transaction table just west of
+the middle, the crossbar across the middle, and the staging port and the
+slot model in the east half. The picture, which ``make unit-picture``
+draws from the final DEF, shows each unit's cells in its own colour.
+
+.. image:: ../runs/bde_units.png
+   :alt: Placed top with the lanes, the SRAMs and the top's cells by unit
+
+Lanes route M1 to M6 and the top M1 to M7, and M8 and M9 carry power. As
+built, the signal wires use M2 to M6 in the lane and M2 to M7 in the top.
+
+Size of the top's own logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We planned on 17,000 instances of the top's own logic, about 2,210
+um\ :sup:`2` at 0.13 um\ :sup:`2` each. Synthesis of the frozen RTL gives
+32,578 cells (4,582 um\ :sup:`2`), placement and its repair make them
+58,502, and the final layout has 59,242 standard cells (7,443.8
+um\ :sup:`2`), besides the 8 lanes, the 6 SRAMs, 12,831 taps and end caps
+and 1,563,910 fill cells. The table counts them by unit, with the taps and
+fill after the total. A register belongs to the unit in its name. The
+synthesized gates have no hierarchical names, so each gate or buffer is
+counted with the unit that most of the cells it drives belong to, or
+failing that most of its drivers, which puts logic with the registers it
+feeds. Added buffers and the clock tree are counted by the names the
+layout flow gives them.
+
+.. list-table:: Top's own cells by unit, final top of run 12 (``make unit-picture``)
+   :header-rows: 1
+
+   * - Unit
+     - Cells after synthesis
+     - Cells, final
+     - Registers
+     - Area, final (um\ :sup:`2`)
+   * - ``u_engine.u_parser``
+     - 3,200
+     - 3,206
+     - 724
+     - 528.4
+   * - ``u_engine.u_table``
+     - 3,419
+     - 3,422
+     - 547
+     - 474.7
+   * - ``u_engine.u_dispatcher``
+     - 964
+     - 973
+     - 235
+     - 159.4
+   * - ``u_engine.u_write_buffer``
+     - 1,572
+     - 1,572
+     - 0
+     - 180.5
+   * - ``u_engine.u_crossbar``
+     - 10,195
+     - 10,206
+     - 2,830
+     - 1,692.8
+   * - ``u_engine.u_slot_model``
+     - 3,796
+     - 3,799
+     - 905
+     - 625.8
+   * - ``u_engine.u_staging``
+     - 1,476
+     - 1,481
+     - 652
+     - 305.1
+   * - ``u_engine.u_reply_buffer``
+     - 1,814
+     - 1,817
+     - 8
+     - 229.7
+   * - ``u_engine.u_reply_builder``
+     - 5,036
+     - 5,032
+     - 642
+     - 729.7
+   * - ``u_engine``, outside the units above
+     - 5
+     - 5
+     - 2
+     - 0.9
+   * - ``u_registers``
+     - 938
+     - 940
+     - 228
+     - 146.1
+   * - ``u_resets``
+     - 127
+     - 114
+     - 65
+     - 26.2
+   * - ``u_clocks``
+     - 36
+     - 37
+     - 9
+     - 6.1
+   * - repair buffers
+     - 0
+     - 19,490
+     - 0
+     - 1,664.6
+   * - hold buffers
+     - 0
+     - 5,590
+     - 0
+     - 478.3
+   * - clock tree
+     - 0
+     - 781
+     - 0
+     - 131.1
+   * - port buffers
+     - 0
+     - 777
+     - 0
+     - 64.5
+   * - all
+     - 32,578
+     - 59,242
+     - 6,847
+     - 7,443.8
+   * - taps and end caps
+     - 0
+     - 12,831
+     - 0
+     - 374.2
+   * - fill
+     - 0
+     - 1,563,910
+     - 0
+     - 45,286.7
+
+The logic itself is nearly twice the estimate. The size round of run 5
+(*Top's own logic: size round*) took the first synthesis from 51,515 cells
+down to about 32,600 and named what remains. The crossbar registers every
+lane bus at both ends of the spine, about 2,600 flops, and is 10,195 cells,
+nearly a third of the top. Each of the 6,847 registers also brings an
+inverter, because the kit's flops have an inverted output only, and
+synthesis uses 7,435 of the smallest inverter. The estimate counted none
+of the cells that the layout adds. There are 26,638 of them after routing,
+and repair leaves the logic itself 26 cells larger. Most are repair buffers on the
+long spine buses, of which 8,477 are counted with the crossbar, 3,097 with
+the read-reply buffer, 1,998 with the staging port and 1,870 with the slot
+model. The 5,590 hold buffers come from hold repair in both modes at SS
+and FF, most of them in the parser (2,017), the staging port (914) and
+the reply builder (714). The average cell is 0.126 um\ :sup:`2`, close to
+the 0.13 assumed, so the area grows with the count.
+
+The top's own cells take 13% of the 56,975 um\ :sup:`2` spine. With the
+six SRAMs (8,427 um\ :sup:`2`) they fill 23% of the 69,087
+um\ :sup:`2` outside the lanes. The spine's size is still set by the 2:1
+outline and the SRAM height, not by the top's logic, and we leave it at
+that rather than pad it.
 
 Bank-port budget
 ----------------
@@ -549,11 +774,20 @@ Scan
 All flops are scan flops except the reset synchronizers and the divider.
 A chain stays inside one clock tree and holds at most 1,000 flops. Each
 lane has 8 chains for up to 8,000 flops. The top's own logic came out of
-its first synthesis with about 11,000 flops, mostly on ``clk_div2``, so it
-has 16 chains. That gives 8 x 8 + 16 = 80 chains, on ``scan_in[79:0]`` and
-``scan_out[79:0]``, with lane *k* chain *j* at index 8\ *k* + *j* and the
-top's chains at 64 to 79. The chains are stitched by the layout flow, and
-the RTL ties the scan outputs low. ``scan_en`` gets a buffer tree.
+its first synthesis with about 10,000 flops (9,919 in run 5), mostly on
+``clk_div2``, so it has 16 chains. That gives 8 x 8 + 16 = 80 chains, on
+``scan_in[79:0]`` and ``scan_out[79:0]``, with lane *k* chain *j* at index
+8\ *k* + *j* and the top's chains at 64 to 79. The chains are stitched by
+the layout flow, and the RTL ties the scan outputs low. ``scan_en`` gets a
+buffer tree.
+
+As built, each lane's 6,767 flops are all on its chains, seven on
+``clk_core`` (845 to 847 flops) and one on ``clk_div2`` (840). The top has
+6,847 registers, and the 15 of the divider and the reset synchronizers are
+on no chain. Its other 6,832 make one chain on ``clk_core`` (50 flops),
+eleven on ``clk_div2`` (471 to 474), three on ``clk_div4`` (482 to 484)
+and one on ``clk_fab`` (121), from the stitch of the final layouts of run
+12.
 
 Throughput
 ----------
@@ -629,4 +863,6 @@ rest is judged by the sign-off command with the specification's limits.
 
 Figures measured on the built design, such as cell counts, slack, skew,
 power and IR drop, are recorded in ``runs/`` and summarized in the README.
-None of the figures in this document has been measured yet.
+In this document only the cell counts and the sizes and places of
+sections Floorplan and Scan are measured, on the final layouts of run 12
+and their synthesis. Every other figure is a target or an estimate.

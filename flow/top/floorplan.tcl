@@ -23,8 +23,9 @@ proc place_block {name x y orient} {
 # Die and rows
 # The die follows from the lane abstract: four lanes in a row with at most
 # 12 um between them and 24 um at each end, and a 2:1 outline whose spine
-# holds the 84 um SRAMs with 9 um above and below. A 90 x 60 um lane gives
-# 444 x 222 um.
+# holds the 84 um SRAMs with at least 9 um above and below. The 106.812 x
+# 72.090 um lane gives 511.248 x 255.624 um, where the 2:1 outline sets the
+# height and leaves a spine of 111.444 um.
 set lane_master [[$block findInst u_lane0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / 1000.0}]
 set lane_height [expr {[$lane_master getHeight] / 1000.0}]
@@ -38,7 +39,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # Lanes
 # Lanes 0 to 3 face north (R0) and 4 to 7 face south (MX), west to east,
-# with their bank edge on the die edge.
+# with their bank edge on the die edge. The pitch is rounded down to the
+# grid, which leaves channels of 11.988 um.
 set lane_start [on_grid [expr {($die_width - 3 * $lane_pitch - $lane_width) / 2}]]
 for {set k 0} {$k < 8} {incr k} {
   set x [expr {$lane_start + ($k % 4) * $lane_pitch}]
