@@ -10,6 +10,8 @@ include models/model.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
 -include scripts/scripts.mk
+-include scripts/pictures.mk
+-include scripts/views.mk
 
 .PHONY: help test test-function test-designs test-function-lane test-function-top test-lane-flow test-early signoff signoff-lane signoff-top
 
@@ -18,6 +20,7 @@ help:
 	@echo "make model     protocol and pipeline models (needs the rumur package)"
 	@echo "make bench     every testbench run in the simulator; bench-verilator in Verilator"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's scripts"
+	@echo "make views     the hand-off views of both final levels and the crossing report, in build/views"
 
 # CI
 # The parts are independent and run side by side.

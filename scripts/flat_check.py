@@ -10,6 +10,9 @@ LANES = [f"u_lane{index}" for index in range(8)]
 MODE_CLOCKS = {"func": ["clk_core", "clk_div2", "clk_div4", "clk_fab"], "shift": ["scan_clk"]}
 DOMAINS = ["clk_core", "clk_div2", "clk_div4", "clk_fab"]
 DIVIDED = ["clk_div2", "clk_div4"]
+RELATED = ["clk_core", "clk_div2", "clk_div4"]
+HANDSHAKES = ["clk_fab_to_clk_core", "clk_fab_to_clk_div2", "clk_fab_to_clk_div4",
+              "clk_core_to_clk_fab", "clk_div2_to_clk_fab", "clk_div4_to_clk_fab"]
 
 # Physical cells have no timing view, and some nets may lack parasitics.
 PHYSICAL_CELL = re.compile(r"\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|DECAP)\S* has no liberty cell")
@@ -251,6 +254,35 @@ def clocks(arguments):
             match = re.match(r"crossing_(.+)_setup_slack_ps$", key)
             if match and match.group(1) not in listed:
                 verdict.fail(f"{what}: crossing {match.group(1)} is not in the list of crossings")
+
+        # clock pairs, with those that have no path
+        for one in RELATED:
+            for other in RELATED:
+                if one == other:
+                    continue
+                key = f"clock_pair_{one}_to_{other}"
+                counts = [number(figures, f"{key}_{count}", verdict, what)
+                          for count in ("setup_endpoints", "hold_endpoints", "boundary_pairs")]
+                if None not in counts:
+                    print(f"      {corner} {one} to {other}: {counts[0]:.0f} setup and {counts[1]:.0f} hold endpoints, "
+                          f"{counts[2]:.0f} register pairs across the lane boundary")
+
+        # clk_fab handshakes, against their max-delay bounds
+        timed = figures.get("handshakes", "").split()
+        for key in HANDSHAKES:
+            setup_count = number(figures, f"handshake_{key}_setup_endpoints", verdict, what)
+            hold_count = number(figures, f"handshake_{key}_hold_endpoints", verdict, what)
+            if None in (setup_count, hold_count):
+                continue
+            if (setup_count > 0) != (key in timed):
+                verdict.fail(f"{what}: handshake {key} has {setup_count:.0f} setup endpoints against the list of handshakes")
+            for check, count in (("setup", setup_count), ("hold", hold_count)):
+                if count == 0:
+                    continue
+                slack = number(figures, f"handshake_{key}_{check}_slack_ps", verdict, what)
+                if slack is not None:
+                    verdict.judge(slack >= 0, f"{corner} handshake {key}: {check} slack {slack:.1f} ps over "
+                                              f"{count:.0f} endpoints ({figures.get(f'handshake_{key}_{check}_worst_path', '')})")
     return 1 if verdict.failed else 0
 
 

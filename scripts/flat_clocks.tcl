@@ -142,6 +142,8 @@ lappend lines [format "bank_offset_worst %s %+.1f" $bank_worst_cell $bank_worst_
 # endpoint's fan-in. A crossing is named by where its registers sit: a lane
 # copy, the top, or the top and a lane.
 set crossings {}
+set pair_paths [dict create]
+set boundary_pairs [dict create]
 foreach from {clk_core clk_div2 clk_div4} {
   foreach to {clk_core clk_div2 clk_div4} {
     if {$from eq $to} continue
@@ -153,6 +155,7 @@ foreach from {clk_core clk_div2 clk_div4} {
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
         if {[get_property $start is_port] || [get_property $end is_port]} continue
+        dict incr pair_paths ${from}_to_$to,$side
         set start_cell [get_full_name [get_cells -of_objects $start]]
         set end_cell [get_full_name [get_cells -of_objects $end]]
         set start_level [level_of $start_cell]
@@ -179,6 +182,9 @@ foreach from {clk_core clk_div2 clk_div4} {
           if {![dict exists $register_clock $start_cell] || [dict get $register_clock $start_cell] ne $from} continue
           set gap [expr {[dict get $arrival $end_cell] - [dict get $arrival $start_cell]}]
           lappend gaps $gap
+          if {[level_of $start_cell] ne [level_of $end_cell]} {
+            dict set boundary_pairs ${from}_to_$to "$start_cell $end_cell" 1
+          }
           if {abs($gap) > $worst_gap} {
             set worst_gap [expr {abs($gap)}]
             set worst_pair "$start_cell $end_cell"
@@ -206,6 +212,58 @@ foreach from {clk_core clk_div2 clk_div4} {
   }
 }
 lappend lines "crossings [lsort $crossings]"
+
+# endpoint counts of each clock pair
+# A pair with no path, and a pair with no register pair across the lane
+# boundary, still gets its line, so that the crossing report can say so.
+foreach from {clk_core clk_div2 clk_div4} {
+  foreach to {clk_core clk_div2 clk_div4} {
+    if {$from eq $to} continue
+    set pair ${from}_to_$to
+    foreach side {max min} check {setup hold} {
+      set count [expr {[dict exists $pair_paths $pair,$side] ? [dict get $pair_paths $pair,$side] : 0}]
+      lappend lines "clock_pair_${pair}_${check}_endpoints $count"
+    }
+    set count [expr {[dict exists $boundary_pairs $pair] ? [dict size [dict get $boundary_pairs $pair]] : 0}]
+    lappend lines "clock_pair_${pair}_boundary_pairs $count"
+  }
+}
+
+# clk_fab handshakes
+# The SDC bounds these paths with set_max_delay -ignore_clock_latency and
+# cuts their hold checks, so the slack is against the bound and the clock
+# arrivals play no part.
+set handshakes {}
+foreach {from to} {clk_fab clk_core clk_fab clk_div2 clk_fab clk_div4 clk_core clk_fab clk_div2 clk_fab clk_div4 clk_fab} {
+  set key ${from}_to_$to
+  foreach side {max min} check {setup hold} {
+    set count 0
+    set worst ""
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 10000000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[get_property $start is_port] || [get_property $end is_port]} continue
+      incr count
+      set start_cell [get_full_name [get_cells -of_objects $start]]
+      set end_cell [get_full_name [get_cells -of_objects $end]]
+      set slack [figure [get_property $path slack] "slack into $end_cell"]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_path "$start_cell $end_cell"
+      }
+    }
+    lappend lines "handshake_${key}_${check}_endpoints $count"
+    if {$count} {
+      lappend lines [format "handshake_%s_%s_slack_ps %.1f" $key $check $worst]
+      lappend lines "handshake_${key}_${check}_worst_path $worst_path"
+      if {$check eq "setup"} { lappend handshakes $key }
+    }
+  }
+}
+lappend lines "handshakes [expr {[llength $handshakes] ? [lsort $handshakes] : "none"}]"
+lappend lines "lane_netlist $lane_netlist"
+lappend lines "top_netlist $top_netlist"
 
 set report_file [setting CLOCK_REPORT $out_dir/clocks_$corner.txt]
 set out [open $report_file w]

@@ -74,13 +74,19 @@ foreach group $groups {
 # lane's bank pins
 set bank_inputs [get_ports {bank_cl_* bank_mem_rdata[*]}]
 set bank_outputs [get_ports {bank_mem_addr[*] bank_mem_wdata[*] bank_mem_be[*] bank_mem_rd[*] bank_mem_wr[*] bank_up[*]}]
+set bank_slacks [open $out_dir/${name}_bank.tsv w]
 foreach side {max min} {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set paths [concat \
     [find_timing_paths -from $bank_inputs -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] \
     [find_timing_paths -to $bank_outputs -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]]
   lappend lines [slack_line $check bank_ports $paths]
+  foreach path $paths {
+    puts $bank_slacks [format "%s\t%s\t%s\t%.1f" $check [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
 }
+close $bank_slacks
 
 # paths inside the lanes
 # Paths that start and end in one lane copy, for comparison with the lane's

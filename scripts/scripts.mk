@@ -114,9 +114,17 @@ flat-timing:
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_TARGETS ?= --core-insertion 595 --divided-insertion 714 --insertion-tolerance 5 \
 	--skew 100 --crossing-skew 100 --bank-offset 30 --clock-slew 60
+# The run record keeps the commit, the state of the tree, the session status
+# and the hashes of the inputs, which the crossing report names.
+CLOCK_RUN_INPUTS = $(SCRIPTS_LANE_NETLIST) $(SCRIPTS_TOP_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF) \
+	$(LANE_BUILD)/final.def $(TOP_BUILD)/final.def constraints/bde.func.sdc
 clock-report:
 	@$(if $(filter final,$(SCRIPTS_STAGE)),,echo "clock-report needs SCRIPTS_STAGE=final"; exit 1;) \
 	mkdir -p $(SCRIPTS_BUILD); \
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  if [ -z "$$(git status --porcelain)" ]; then echo "tree clean"; else echo "tree modified"; fi; \
+	  echo "started $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; echo "threads $(THREADS)"; \
+	  sha256sum $(CLOCK_RUN_INPUTS) | awk '{ print "input", $$2, $$1 }'; } > $(SCRIPTS_BUILD)/clock_run.txt; \
 	status=""; \
 	for corner in $(CLOCK_CORNERS); do \
 	  rm -f $(SCRIPTS_BUILD)/clocks_$$corner.txt $(SCRIPTS_BUILD)/clocks_$$corner.log; \
@@ -128,5 +136,27 @@ clock-report:
 	python3 scripts/flat_check.py --unannotated $(FLAT_UNANNOTATED) clocks --folder $(SCRIPTS_BUILD) \
 	  --corners $(CLOCK_CORNERS) --status "$$status" $(CLOCK_TARGETS) > $(SCRIPTS_BUILD)/clock_targets.txt; \
 	result=$$?; \
+	echo "status$$status" >> $(SCRIPTS_BUILD)/clock_run.txt; \
+	echo "result $$result" >> $(SCRIPTS_BUILD)/clock_run.txt; \
 	cat $(SCRIPTS_BUILD)/clock_targets.txt; \
 	exit $$result
+
+# Path searches from and to one port of each interface, timed at SS in each
+# mode on sign-off's parasitics, to size the constraint audit's time-out
+AUDIT_SPEF ?= build/signoff/bde/parasitics/SS.spef
+AUDIT_INPUTS := bank_mem_rdata[0] host_in_data[0] stg_rsp_data[0]
+AUDIT_OUTPUTS := bank_mem_addr[0] host_out_data[0] stg_req_data[0]
+.PHONY: audit-probe
+audit-probe:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@test -f $(AUDIT_SPEF) || { echo "audit probe: $(AUDIT_SPEF) missing, run the top's sign-off first"; exit 1; }
+	@for mode in func shift; do \
+	  log=$(SCRIPTS_BUILD)/audit_probe_$$mode.log; \
+	  env PLATFORM_DIR=$(TOP_PLATFORM) THREADS=1 LANE_LEF=$(TOP_LANE_LEF) LANE_VIEWS=$(TOP_LANE_DIR) \
+	    LIB_FILES="$(strip $(TOP_LIBS))" TOP_DEF=$(TOP_BUILD)/final.def PROBE_SPEF=$(AUDIT_SPEF) \
+	    PROBE_SDC=constraints/bde.$$mode.sdc PROBE_INPUTS="$(AUDIT_INPUTS)" PROBE_OUTPUTS="$(AUDIT_OUTPUTS)" \
+	    $(VIEWER) -no_init -exit scripts/audit_probe.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "audit probe $$mode: FAIL"; exit 1; }; \
+	  grep -q '^probe: ports' $$log || { echo "audit probe $$mode: FAIL, the session did not finish"; exit 1; }; \
+	  grep '^probe' $$log | sed "s/^probe:/$$mode:/"; \
+	done
