@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include tb/bench.mk
 include tests/infra/infra.mk
+include tests/lane/lane_ports.mk
 include models/model.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
@@ -19,6 +20,7 @@ help:
 	@echo "make test      the CI checks: bench, coverage, mutants, lane flow to global placement, equivalence, early sign-off"
 	@echo "make model     protocol and pipeline models (needs the rumur package)"
 	@echo "make bench     every testbench run in the simulator; bench-verilator in Verilator"
+	@echo "make lane-port-bench  the lane's port testbench in the simulator; collector-proof the collector equivalence proof"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's scripts"
 	@echo "make views     the hand-off views of both final levels and the crossing report, in build/views"
 

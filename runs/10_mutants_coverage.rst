@@ -53,9 +53,11 @@ Survivors after the first round
 We repeated sign-off's mutant check on both levels (``signoff run
 signoff/bde_lane.toml --only mutants`` and the same for ``bde.toml``) and
 read each survivor against the ports. Only top 94 breaks a rule of
-*Ratline-BDE interface* that the testbench can see, and ``test=reset_core``
-now catches it. The bench is already at its twelve runs, so the check went
-into that run rather than a new one.
+*Ratline-BDE interface* that the top testbench can see, and
+``test=reset_core`` now catches it. The bench is already at its twelve
+runs, so the check went into that run rather than a new one. Lanes 4 and
+94 break rules that show only on the lane's own ports, and the lane port
+testbench described below catches them.
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +88,23 @@ into that run rather than a new one.
    * - lane 4
      - A write acknowledgement from queue entry 14 carries pair 0 for banks
        2 and 3.
-     - Not caught. The crossbar reads the pair bit of read data only, so no
-       top port changes. Only a bench on the lane's own ports can see it.
+     - Caught by the lane port testbench, ``test=acks``. The crossbar reads
+       the pair bit of read data only, so no top port changes. With every
+       step forecast busy, ten two-word writes to banks 2 and 3 fill all 16
+       queue entries, and each acknowledgement must carry the pair of its
+       write ("Lane ports"). With the mutant the ack of tag 7 comes back
+       with pair 0.
    * - lane 91
      - The queue counts the entry set aside for the next word as taken, so
        it holds 15 words rather than 16.
      - Not caught. Capacity only. The plan accepts any depth from 8 to 24.
    * - lane 94
      - ``spine_req_ready`` stays high during the spine side's reset.
-     - Not caught. The crossbar's core reset ends at the same ``clk_div2``
-       edge as the lane's, or one earlier, and it raises a request one cycle
-       after that, so no beat is ever sent into the reset. In one of the two
-       phase alignments the first beat after a core reset is taken one
-       ``clk_div2`` cycle sooner.
+     - Caught by the lane port testbench, at the power-on reset of every
+       run. The ready also stays high in a divided reset, where "Resets"
+       says that a port accepts nothing once four cycles of its clock have
+       passed. The top bench does not catch it, because no beat reaches
+       the lane while its spine side is in reset.
    * - top 6
      - Lane 6 moves a response into its empty offer register only in the
        last ``clk_core`` cycle of a ``clk_div2`` cycle.
@@ -120,35 +126,42 @@ change on slot 0 fails in a bounded run of 12 steps. Slot 0 is the free
 index while all eight slots are taken, so that change loses returned
 words.
 
-Lanes 91 and 94 and tops 6 and 14 change only when something happens, never
-what happens. Catching them would need a latency or capacity bound with
-zero margin, set from the RTL and not from a rule in the interface, so we
-wrote none. Lane 4 can be caught only by a bench on the lane's own ports,
-which would join the lane's sign-off as an extra bench. We have not written
-one, and the lane's unit bench, which checks that bit, reaches inside the
-lane.
+We run the proof with ``make collector-proof``, which writes its files to
+``build/collector_proof`` and ends in ``collector proof: PASS``. The
+whole target took 47.6 s while a lane sign-off run shared the machine:
+13 s and 12 s for the two inductions and 20 s for the bounded run of the
+check mutant, whose counterexample fails at step 10.
 
-.. list-table:: Sign-off's mutant check, before and after the new check
+Lane 91 and tops 6 and 14 change only when something happens, never what
+happens. Catching them would need a latency or capacity bound with zero
+margin, set from the RTL and not from a rule in the interface, so we wrote
+none.
+
+.. list-table:: Sign-off's mutant check, all / control, before and after the new checks
    :header-rows: 1
 
    * - Level
-     - Before, all / control
-     - After, all / control
+     - Before
+     - With ``test=reset_core``
+     - With the lane port testbench
    * - lane
      - 27 of 30 / 18 of 20
      - 27 of 30 / 18 of 20
+     - 28 of 30 / 19 of 20
    * - top
      - 28 of 30 / 19 of 20
      - 28 of 30 / 20 of 20
+     - not run (the bench is not part of the top's sign-off)
 
-The figures after the change come from ``signoff run signoff/bde_lane.toml
---only bench,coverage,mutants`` and the same run of ``bde.toml``, both on
-this testbench. Coverage did not move: lane 100% of 421 lines and 142
-branches, top 99.5% (1,330 of 1,337) and 99.2% (589 of 594). The twelve
-runs take 10.1 s together in the lane's bench and 10.2 s in the top's, so
-the budget of 40 s still holds. ``test=reset_core`` passes in the
-simulator as well. The dispatcher lines that abandon an entry with rows
-already in the lanes (lines 168 to 170) are still not reached, as before.
+The figures with ``test=reset_core`` come from ``signoff run
+signoff/bde_lane.toml --only bench,coverage,mutants`` and the same run of
+``bde.toml``, both on that testbench. Coverage did not move: lane 100% of
+421 lines and 142 branches, top 99.5% (1,330 of 1,337) and 99.2% (589 of
+594). The twelve runs take 10.1 s together in the lane's bench and 10.2 s
+in the top's, so the budget of 40 s still holds. ``test=reset_core``
+passes in the simulator as well. The dispatcher lines that abandon an
+entry with rows already in the lanes (lines 168 to 170) are still not
+reached, as before.
 
 Toggle coverage has a check of its own, ``make coverage-toggles``, in CI:
 a Verilator build of the bench runs ``test=order``
@@ -162,3 +175,69 @@ above 9.0 cycles a write with 0.02 to spare, and the 50-cycle reply bound
 must move if the lane's response latency changes. The bench does not test
 a write held in the gearbox's request skid across a divided reset, which
 that reset clears.
+
+Lane port testbench
+~~~~~~~~~~~~~~~~~~~
+
+Lane 4 shows only on the lane's own spine port, and the lane's unit bench,
+which checks that bit, reaches inside the lane. We wrote a second bench,
+``tests/lane/lane_ports_tb.sv``, that drives ``bde_lane`` on its ports
+alone, and added it to the lane's sign-off as an extra bench. It checks
+what "Lane ports" asks of the spine:
+
+* every write word gets exactly one acknowledgement, with a one-bit mask,
+  the pair, tag and generation of its request, and only after that word
+  has been written to its bank,
+* every read gets exactly one beat with its pair, mask, tag, generation and
+  row, and the data of every earlier write to those words,
+* host writes to one word reach the bank in request order, with their own
+  bytes and enables.
+
+It also checks that each design access leaves on ``bank_mem_*`` two cycles
+later with its bytes intact, that no design word is touched without a
+design access, and that ``bank_up`` and the bank strobes are low in a core
+reset and ``spine_req_ready`` and ``spine_rsp_valid`` in a divided reset
+("Resets"). Host words lie in the lower half of each bank and the design's
+in the upper half, so every bank access can be traced. The slot window is
+driven freely, as a forecast that may be wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=acks``
+     - fills the queue with two-word writes to banks 2 and 3, then 0 and 1,
+       holds acknowledgements back at the spine, and reads every word back
+   * - ``test=traffic +seed=1``
+     - 600 random beats over 64 words, then 300 over 4, with design
+       traffic, a random window and the spine ready 70% of the time
+   * - ``test=resets``
+     - a core reset in traffic with the cluster still driving, then a
+       divided reset with four writes and two reads held in the queue, after
+       which the writes must still land and nothing may come back for them
+
+The lane figures with the port testbench come from ``signoff run
+signoff/bde_lane.toml --only bench,coverage,mutants -j 4``, which ends in
+SIGNOFF PARTIAL with bench, coverage and mutants passed. Lanes 4 and 94
+are caught, both in ``test=acks``. The survivors are lanes 5 and 19 (proved
+equivalent above) and 91, and lane 14 is again replaced as equivalent.
+Coverage stays at 100% of 421 lines and 142 branches, with the top bench
+alone as well.
+
+Note that sign-off counts an extra bench in its coverage and mutant checks
+but not at a release. The same run reports 90.0% of all and of control
+mutants (27 and 18) for the top bench alone, which is what binds at a
+release and still clears the bars of 26 and 14. The bench check runs only
+the main bench, whose twelve runs took 10.8 s in that run. The port
+bench's three runs pass in the coverage check and in the mutant check's
+runs with no mutant on, and take under 0.1 s together, so the 40 s budget
+holds. ``make lane-port-bench`` runs the same three in the simulator, and
+all pass.
+
+The bench keeps host and design words apart, so it does not exercise the
+outcome table of "Host and design on one word", which the top bench and
+the lane's unit bench cover. The reset check on the spine applies the
+rule of "Resets" for the top's ports to the lane's divided reset. The
+bench did not run in sign-off's gate-level simulation, which was not part
+of this run.

@@ -61,3 +61,12 @@ load_ff = 3
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# The top never reads the pair bit of a write acknowledgement, so this bench
+# drives the lane on its own ports to check it, with the other spine and
+# bank port rules of the lane.
+[[extra_bench]]
+top = "lane_ports_tb"
+files = ["tests/lane/lane_ports_tb.sv"]
+plusargs = ["+test=acks", "+test=traffic +seed=1", "+test=resets"]
+timescale = "1ns/1ps"
