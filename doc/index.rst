@@ -16,6 +16,8 @@ partition, built in ASAP7 at a 1.0667 GHz core clock.
   fixes and the tests that cover them.
 * `Ratline-BDE integration notes`_ gives what the chip must supply and the
   rules it must keep.
+* `Ratline-BDE clock crossings`_ lists every crossing of the engine with
+  its slack and skew at each corner, generated from the flat clock report.
 
 Measured results are in ``runs/`` and the README.
 
@@ -23,3 +25,4 @@ Measured results are in ``runs/`` and the README.
 .. _Ratline-BDE interface: interface.html
 .. _Ratline-BDE design review: design_review.html
 .. _Ratline-BDE integration notes: integration.html
+.. _Ratline-BDE clock crossings: crossings.html

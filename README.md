@@ -78,7 +78,7 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 | Bank-port registers against the clk_core mean | within 30 ps | 7.5 ps (SS), 4.5 (TT), 4.6 (FF) | `make clock-report`, `runs/11` |
 | Clock-pin slew at TT, flat | at most 60 ps (sign-off's bar for the kit) | 48.7 ps (an SRAM clock pin) | `make clock-report`, `runs/12` |
 | Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 596.8 ps clk_core, 687.9 ps clk_div2, 687.6 ps clk_div4 | `make clock-report`, `runs/11` |
-| Flat timing across both levels, both modes, SS and FF | no negative slack | fails at the bank ports: hold -6.5 ps (SS) and -7.8 ps (FF) in `func`, -3.6 and -7.6 ps in `shift`; setup -4.1 ps at `stg_phase`; inside the lanes setup +30.0 ps, hold +4.8 ps | `make flat-timing`, `runs/11` |
+| Flat timing across both levels, both modes, SS and FF | no negative slack | fails at the bank ports: hold -6.5 ps (SS) and -7.8 ps (FF) in `func`, -3.6 and -7.6 ps in `shift`; setup -4.1 ps at `stg_phase`; inside the lanes setup +30.0 ps, hold +4.8 ps | `make flat-timing`, `runs/11`, `runs/14` |
 | SLVT share of instances over the engine | at most 32% | 19.58% of 328,242 | `make slvt-share`, `runs/11` |
 | Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 (16 of its own, 8 in each lane) | `make scan-shift four-state`, `runs/11` |
 | Top outline, channels | 2:1, at most 12 um | 511.248 x 255.624 um, 11.988 um | `make top-floorplan-check`, `runs/11` |
@@ -93,19 +93,22 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 | Top's own logic | 17,000 planned, ceiling 34,000 | 32,578 cells from synthesis | top sign-off, `runs/12` |
 | Whole engine | about 209,000 instances | 226,115 logic cells from synthesis, the lane counted eight times | top sign-off (levels), `runs/12` |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 99.5% and 99.2%; toggles 91.1% | both sign-offs, `runs/10` |
-| Mutants | 26 of 30, 14 of 20 control | lane 27 and 18; top 28 and 19 | both sign-offs, `runs/10` |
+| Mutants | 26 of 30, 14 of 20 control | lane 27 and 18; top 28 and 20 (lane 5 and 19 proved equivalent) | `--only bench,coverage,mutants` on both levels, `runs/10` |
 
-Flat timing is the project's own view across the hierarchy. It takes the
-port budgets' reference among all 47,468 clk_core registers, most of them
-inside the lanes, where sign-off times the top with the lanes as Liberty
-models and the top's own registers as the reference; the two views differ
-by about 13 ps at the bank ports, and the bank ports meet sign-off's.
+Flat timing is the project's own view across the hierarchy. Its port
+budgets count from one of the lanes' registers, which are nearly all of
+clk_core's, while sign-off times the top with the lanes as Liberty models
+and one of the top's own registers as the reference. Both ends of a bank
+path sit some 600 ps down separate trees, and the derates on those trees
+leave each bank input a window of 18.5 ps or more that the lane's flow
+does not see. `runs/14` gives the windows endpoint by endpoint and the
+four changes we tried, none of which is in the flow.
 
 Known weaknesses, each with its test or run: a write held across a divided
 reset in the gearbox skid behaves as the interface document says but the
 plan does not spell out; the workload bound (8.98 against 9.0 cycles) and
-the 50-cycle reply bound leave little room; mutants lane 4, 5 and 19 and
-top 6 and 14 survive (`runs/10`).
+the 50-cycle reply bound leave little room; mutants lane 4, 91 and 94 and
+top 6 and 14 survive, each with its reason in `runs/10`.
 
 ## Building and testing
 
@@ -121,6 +124,9 @@ package `rumur`.
 | `make bench` | the twelve testbench runs in the simulator (`make bench-verilator` in Verilator) |
 | `make model` | the message and lane pipeline models |
 | `make signoff` | every level from a clean checkout to GDS with eight threads, the sign-off command on each level, then the project's own checks: flat timing, the clock report, the SLVT share, the scan shift and four-state simulations, and the top floorplan and constraint checks |
+
+| `make views` | the hand-off views in `build/views`: the top's GDS with the lane's and the kit's cells, the lane's GDS, LEF and Liberty at SS, TT and FF, the final netlists of both levels with and without supply pins, SPEF of both levels at each corner, the SDC of both modes of both levels as written and with each budget's reference pin resolved, the crossing report, and a manifest |
+| `make crossing-report` | `doc/crossings.rst`, every clock crossing with its slack and skew at SS, TT and FF, from the flat clock report and both levels' sign-off |
 
 Coverage of lines, branches and toggles runs in `make test`. The final
 parasitics of both levels are extracted by OpenROAD, as sign-off extracts
