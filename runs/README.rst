@@ -109,6 +109,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,051.7 / 7,443.8
+   * - `Bank windows in flat timing <14_flat_bank_windows.rst>`_
+     - bde_lane, bde (flat)
+     - GDS, four experimental builds, none taken
+     - flat -18.2 to +8.5
+     - n/a
+     - flat -7.8 to +2.1 (func, FF)
+     - 0
+     - not checked
+     - n/a
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
