@@ -109,6 +109,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,051.7 / 7,443.8
+   * - `Sign-off's constraint audit on the top <13_top_audit.rst>`_
+     - bde
+     - GDS, whole sign-off with every check judged (FAIL on clocks: the phase flags' port registers)
+     - +2.9
+     - 0
+     - +1.0 (func, FF)
+     - 0
+     - 0
+     - 7,443.8
    * - `Bank windows in flat timing <14_flat_bank_windows.rst>`_
      - bde_lane, bde (flat)
      - GDS, four experimental builds, none taken

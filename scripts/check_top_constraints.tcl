@@ -1,7 +1,7 @@
 # Top constraints on the final layout, one mode at SS
 #
-# Sign-off's constraint audit needs over 8 hours at the top, so
-# this check stands in for it there. Any warning or error while the mode's
+# Sign-off's constraint audit takes about 90 minutes a mode at the top, so
+# this check serves between layouts. Any warning or error while the mode's
 # SDC is read or checked fails it in make, and so does an unconstrained
 # endpoint outside the two kinds below.
 

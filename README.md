@@ -19,19 +19,25 @@ review table (`doc/design_review.rst`) and the integration notes
 ## Status
 
 The lane (`bde_lane`) is **signed off**: its whole sign-off run ends in
-SIGNOFF PASS (`runs/12`). The top (`bde`) is **not signed off**; its open
-items stand in `signoff/pending` with their figures, and the table below
-gives each target and the run that measured it.
+SIGNOFF PASS with 27 checks, its port testbench included (`runs/10`,
+`runs/12`). The top (`bde`) is **not signed off**. Its open items stand in
+`signoff/pending` with their figures, and the table below gives each
+target and the run that measured it.
 
 The top's last whole sign-off run (`signoff run signoff/bde.toml --record`,
-on the final layout, `runs/12`) passed lock, size, structure, design,
-equiv, bench, coverage, gatesim, rtl, mutants, crossings, placement,
-corners, slack (48 of 48 items), lvs, drc, grid, power, macros, ir,
-routing, levels and goals. It ends in SIGNOFF FAIL only because clocks
-ended with an error at the time-out described below and had no pending
-row when the run started; the row has been added since.
+on the final layout, `runs/13`) is the first in which every check was
+judged. It gave the tools three times their time-outs, so that the timing
+audit behind sdc, exceptions, constrained and clocks finished in both
+modes (94 and 79 minutes). It passed 26 checks, slack (48 of 48 items),
+sdc, exceptions and constrained among them, and ended in SIGNOFF FAIL on
+one fault of the design:
 
-Six checks are open because the sign-off command can't judge them on this
+* clocks fails its port-register rule for `clk_core` at SS, TT and FF. The
+  phase outputs `host_phase` and `stg_phase` come straight from the
+  divider's flops at the root of the clock, 479 ps at SS from the mean of
+  the port registers against a bar of 46.9 ps. A fix is open (`runs/13`).
+
+Two checks are open because the sign-off command can't judge them on this
 design. Each row in `signoff/pending` starts with 'tool:', and a check of
 our own stands in:
 
@@ -41,18 +47,10 @@ our own stands in:
   no top cell. The lane buffers and registers each bank pin itself, which
   the lane's own sign-off passes. `make top-floorplan-check` holds every
   bank port to its one lane pin with no wire between them.
-* sdc, exceptions, constrained and clocks, which read a timing audit that
-  traces the top's 9,060 ports one at a time, about 70 a minute, and stops
-  at its 60-minute time-out in each mode. `make top-constraints-check`
-  reads both modes' SDC on the final layout and fails on any warning,
-  check_setup finding or unexplained unconstrained endpoint, and the early
-  sign-off in CI passes sdc, exceptions and constrained on the synthesized
-  top. `make clock-report` covers insertion, skew, the bank-port registers
-  and the clock-pin slew at TT.
 
 The project's flat timing across both levels (`make flat-timing`) misses
 hold at the bank ports by up to 7.8 ps, so the design as a whole is not
-signed off either (see the table and `signoff/pending`).
+signed off either (see the table, `signoff/pending` and `runs/14`).
 
 ### RTL freeze
 
@@ -71,12 +69,13 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +39.0 ps; top +2.9 ps | lane and top sign-off, `runs/signoff.csv`, `runs/11` |
+| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +39.0 ps; top +2.9 ps | lane and top sign-off, `runs/signoff.csv`, `runs/13` |
 | Hold at SS and FF | no negative slack | lane +4.8 ps (FF); top +6.1 / +4.3 / +1.0 ps at SS / TT / FF, both modes | same |
 | Skew in a domain, flat | at most 100 ps at SS, TT, FF | 86.3 ps (clk_div2, SS) | `make clock-report`, `runs/11` |
 | Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | 87.6 ps (top clk_div2 to clk_core, SS) | `make clock-report`, `runs/11` |
 | Bank-port registers against the clk_core mean | within 30 ps | 7.5 ps (SS), 4.5 (TT), 4.6 (FF) | `make clock-report`, `runs/11` |
-| Clock-pin slew at TT, flat | at most 60 ps (sign-off's bar for the kit) | 48.7 ps (an SRAM clock pin) | `make clock-report`, `runs/12` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 48.7 ps flat (an SRAM clock pin); 27.6 ps in the top's sign-off | `make clock-report`, `runs/12`; top sign-off, `runs/13` |
+| Registers on port paths against their clock's mean | within 5% of the period at SS, TT and FF | lane pass; top pass but for `clk_core`, whose phase-flag flops sit 479 ps (SS) from the mean | both sign-offs, `runs/13` |
 | Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 596.8 ps clk_core, 687.9 ps clk_div2, 687.6 ps clk_div4 | `make clock-report`, `runs/11` |
 | Flat timing across both levels, both modes, SS and FF | no negative slack | fails at the bank ports: hold -6.5 ps (SS) and -7.8 ps (FF) in `func`, -3.6 and -7.6 ps in `shift`; setup -4.1 ps at `stg_phase`; inside the lanes setup +30.0 ps, hold +4.8 ps | `make flat-timing`, `runs/11`, `runs/14` |
 | SLVT share of instances over the engine | at most 32% | 19.58% of 328,242 | `make slvt-share`, `runs/11` |
@@ -85,8 +84,8 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 | Top constraints on the final layout, both modes | no SDC warning, no check_setup finding, no unconstrained endpoint | pass; the only unconstrained endpoints are 23 unloaded inputs and, in `func`, 80 SI pins behind the scan inputs | `make top-constraints-check`, `runs/12` |
 | Lane outline, utilization | 3:2, 58% at the floorplan | 106.812 x 72.090 um; 57.8% at the floorplan, 69.5% routed | lane sign-off, `runs/02` |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | both sign-offs |
-| Static IR drop | 1% lane, 2% top | lane 0.63%; top 1.02% on VDD, 1.05% on VSS (estimates, as the SRAM has a typical view only) | both sign-offs, `runs/12` |
-| Power | 3 mW a SRAM | lane 14.05 mW; top 151.2 mW with each lane at 14.05 mW (estimate, as above) | both sign-offs, `runs/12` |
+| Static IR drop | 1% lane, 2% top | lane 0.63%; top 1.02% on VDD, 1.05% on VSS (estimates, as the SRAM has a typical view only) | both sign-offs, `runs/12`, `runs/13` |
+| Power | 3 mW a SRAM | lane 14.05 mW; top 151.2 mW with each lane at 14.05 mW (estimate, as above) | both sign-offs, `runs/12`, `runs/13` |
 | DRC, LVS | no class of error beyond a stock block's | lane and top clean | both sign-offs |
 | Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 | bench, `runs/04` |
 | Lane size | 24,000 instances (ceiling 48,000) | 24,204 cells from synthesis | lane sign-off |
