@@ -608,16 +608,19 @@ constraints, and capture is not signed off.
 Known limits
 ------------
 
-* The top is not signed off. Its last whole sign-off run (run 12) ended in
-  SIGNOFF FAIL on clocks, whose timing audit stopped at its time-out, as
-  did the audit behind sdc, exceptions and constrained. Parasitics and
-  electrical stay open on the 7,688 bank nets and ports, which have no
-  wire and no top cell by design, and the top floorplan check stands in
-  for the top's side of them.
+* The top is not signed off. Its last whole sign-off run (run 13) judged
+  every check and ended in SIGNOFF FAIL on clocks: ``host_phase`` and
+  ``stg_phase`` come straight from the divider's flops at the root of
+  ``clk_core``, 479 ps at SS from the mean of that clock's port registers
+  against a bar of 46.9 ps. Their hold at the chip's side is met through
+  long hold chains. Parasitics and electrical stay open on the 7,688 bank
+  nets and ports, which have no wire and no top cell by design, and the
+  top floorplan check stands in for the top's side of them.
 * The flat timing of both routed levels misses hold at the bank ports by
   up to 6.5 ps at SS and 7.8 ps at FF in mode ``func`` (3.6 and 7.6 ps in
   mode ``shift``) and setup at ``stg_phase`` by 4.1 ps, where sign-off,
-  which times the lanes by their Liberty models, meets both (run 11).
+  which times the lanes by their Liberty models, meets both (runs 11 and
+  14).
 * The bank-port windows were balanced on this placement. A rebuild that
   moves the top's placement can leave hold misses at the bank inputs at
   FF that the ECO rounds do not see, as one such rebuild did by 7.2 ps
