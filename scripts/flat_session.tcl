@@ -37,7 +37,7 @@ read_spef $top_spef
 if {[setting FLAT_CLOCKS propagated] eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/bde.$mode.sdc
+read_sdc [setting FLAT_SDC_DIR constraints]/bde.$mode.sdc
 if {[setting FLAT_CLOCKS propagated] eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

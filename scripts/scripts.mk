@@ -24,7 +24,7 @@ else
 $(error SCRIPTS_STAGE is '$(SCRIPTS_STAGE)', not placed or final)
 endif
 
-.PHONY: scan-shift slvt-share flat-timing clock-report top-floorplan-check top-constraints-check
+.PHONY: scan-shift slvt-share flat-timing flat-reference-sweep clock-report top-floorplan-check top-constraints-check
 
 # top outline, lane rows, channels and bank ports
 # The channel limit is the specification's; a smaller one shows the check
@@ -105,6 +105,31 @@ flat-timing:
 	    --seconds $$(( $$(date +%s) - start )) || failed=1; \
 	done; done; \
 	exit $$failed
+
+# flat timing against a named reference
+# The SDC's reference is the register nearest the mean clock arrival, which
+# in the flat view lies in some lane. The sweep fixes it to one register in
+# each lane and to the top register that sign-off's view of the top takes,
+# and times each case in both modes at SS and FF.
+FLAT_REFERENCE_TOP ?= u_resets.lane_core_first[2]$$_DFF_P_/CLK
+FLAT_REFERENCE_LANE ?= u_queue.waits[6][1]$$_DFF_P_/CLK
+FLAT_REFERENCE_NAMES = top lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7
+flat-reference-sweep:
+	@mkdir -p $(SCRIPTS_BUILD)/reference
+	@for name in $(FLAT_REFERENCE_NAMES); do \
+	  if [ $$name = top ]; then pin='$(FLAT_REFERENCE_TOP)'; else pin="u_$$name/"'$(FLAT_REFERENCE_LANE)'; fi; \
+	  folder=$(SCRIPTS_BUILD)/reference/$$name; mkdir -p $$folder; \
+	  for mode in $(FLAT_MODES); do \
+	    python3 scripts/flat_reference.py sdc --mode $$mode --pin "$$pin" --out $$folder/sdc || exit 1; \
+	    for corner in $(FLAT_CORNERS); do \
+	      log=$$folder/flat_$${mode}_$$(echo $$corner | tr A-Z a-z).log; \
+	      MODE=$$mode CORNER=$$corner FLAT_SDC_DIR=$$folder/sdc $(subst FLAT_OUT=$(SCRIPTS_BUILD),FLAT_OUT=$$folder,$(flat_run)) \
+	        scripts/flat_timing.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    done; \
+	  done; \
+	done; \
+	python3 scripts/flat_reference.py table --folder $(SCRIPTS_BUILD)/reference --names $(FLAT_REFERENCE_NAMES) \
+	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --report $(SCRIPTS_BUILD)/reference/sweep.tsv
 
 # clock report
 # Insertion, skew and crossings of mode func, flat, at each corner. The
