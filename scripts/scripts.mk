@@ -24,7 +24,7 @@ else
 $(error SCRIPTS_STAGE is '$(SCRIPTS_STAGE)', not placed or final)
 endif
 
-.PHONY: scan-shift slvt-share flat-timing flat-reference-sweep clock-report top-floorplan-check top-constraints-check
+.PHONY: scan-shift slvt-share flat-timing bank-pads flat-reference-sweep clock-report top-floorplan-check top-constraints-check
 
 # top outline, lane rows, channels and bank ports
 # The channel limit is the specification's; a smaller one shows the check
@@ -105,6 +105,15 @@ flat-timing:
 	    --seconds $$(( $$(date +%s) - start )) || failed=1; \
 	done; done; \
 	exit $$failed
+
+# bank input pads
+# Rewrites the lane's pad list from the bank slacks of the last flat timing,
+# which must have run on a full build of both levels. The lane's pad stage
+# and everything after it are then redone.
+bank-pads:
+	@python3 scripts/bank_pads.py --pads $(LANE_BANK_PADS) --setup $(SCRIPTS_BUILD)/flat_func_ss_bank.tsv \
+	  --hold $(foreach run,func_ss func_ff shift_ss shift_ff,$(SCRIPTS_BUILD)/flat_$(run)_bank.tsv) \
+	  --source "make flat-timing of both levels at commit $$(git rev-parse --short HEAD)"
 
 # flat timing against a named reference
 # The SDC's reference is the register nearest the mean clock arrival, which

@@ -16,11 +16,8 @@ report_worst_slack -min
 report_tns
 
 # Where each cell stands before the repair, to find the nets it touches
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+source [file dirname [info script]]/../reroute.tcl
+set before [cell_states]
 
 # Setup is repaired only where it fails, so that a met design keeps its
 # wires.
@@ -32,25 +29,7 @@ if {[worst_slack -max] < 0} {
 detailed_placement
 
 # Wires of nets whose cells are new, moved or resized are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [destroy_wires [changed_cells $before]] nets routed again"
 global_route -end_incremental
 
 set_thread_count $::env(ROUTE_THREADS)

@@ -1,7 +1,7 @@
 # Lane fill and final database
 
 set build $::env(LANE_BUILD)
-read_db $build/eco.odb
+read_db $build/pads.odb
 source [file dirname [info script]]/setup.tcl
 
 # Filler cells of all three flavours, but no decaps: those added after routing

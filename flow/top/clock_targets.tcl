@@ -39,14 +39,10 @@ foreach clock {clk_core clk_div2} {
   set lane_register_latency($clock) $value
 }
 
-# The bank ports' windows are narrow for the derates along both trees. The
-# lanes' bank registers are set 12 ps ahead of the top's clk_core registers
-# at SS, and the lanes' root delay, which also delays the top's registers,
-# moves them about 10 ps further apart. The inputs' setup and hold and the
-# outputs' setup at SS and hold at FF then all come out within a few ps of
-# zero.
-set bank_offset -12
-set lane_core_target [expr {$core_target + $bank_offset - $lane_register_latency(clk_core)}]
+# The tree aims the lanes' bank registers at the top's own clk_core
+# registers. The bank rounds then move each lane branch to where the top's
+# view of its bank windows is centred, which the lane's bank pads widen.
+set lane_core_target [expr {$core_target - $lane_register_latency(clk_core)}]
 set lane_div2_target [expr {$divided_target - $lane_register_latency(clk_div2)}]
 puts "lane pin targets: clk_core $lane_core_target ps, clk_div2 $lane_div2_target ps"
 

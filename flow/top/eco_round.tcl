@@ -18,10 +18,8 @@ report_worst_slack -min
 report_tns
 
 # Cell places and sizes before the repair, to find the nets it touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+source [file dirname [info script]]/../reroute.tcl
+set before [cell_states]
 
 # Repair, or the round's own edits
 # Setup is repaired only where it fails, so that a met design keeps its
@@ -37,25 +35,7 @@ if {[info exists edits]} {
 }
 detailed_placement
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [destroy_wires [changed_cells $before]] nets routed again"
 global_route -end_incremental
 
 set_thread_count $::env(ROUTE_THREADS)

@@ -62,7 +62,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb FORCE
 # its scripts, constraints, lane views and that database changes.
 TOP_VIEWS = $(addprefix $(TOP_LANE_DIR)/,bde_lane.lef bde_lane_ss.lib bde_lane_tt.lib bde_lane_ff.lib \
 	bde_lane_latency_ss.txt)
-TOP_COMMON = $(call top_scripts,views.tcl setup.tcl) flow/hold_repair.tcl constraints/bde.func.sdc constraints/bde.shift.sdc $(TOP_VIEWS)
+TOP_COMMON = $(call top_scripts,views.tcl setup.tcl) flow/hold_repair.tcl flow/reroute.tcl constraints/bde.func.sdc constraints/bde.shift.sdc $(TOP_VIEWS)
 define top_after_place
 TOP_$(1)_INPUTS = $(call top_scripts,$(1).tcl) $(TOP_$(1)_EXTRA) $(TOP_COMMON) $(TOP_BUILD)/$(2).odb
 top_$(1)_command = $(3) $$(call top_stage,$(1)) $(5)
