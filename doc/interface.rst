@@ -304,6 +304,12 @@ acknowledgement for each word (mask with one bit set) when that word has
 been written to the bank. The lane never reorders two accesses to one word.
 Accesses to different words may complete in any order.
 
+The lane's request queue holds 16 words, and its gearbox holds up to three
+more request beats ahead of the queue. Outside a reset, a word leaves the
+queue only once it has been written or read. With every step forecast busy
+and no design access, the lane therefore takes exactly 19 one-word request
+beats, after which ``spine_req_ready`` stays low.
+
 Address map
 -----------
 
@@ -517,6 +523,22 @@ for a lane therefore never pass an earlier write's words for that lane, and
 a read of a word returns the value of every earlier write to that word, so
 read after write across packets behaves as in program order. Writes and
 reads of the staging memory and the slot model keep arrival order too.
+
+Lanes
+~~~~~
+
+The eight lanes are identical and the top serves them alike. When the slot
+model frees a bank in the same steps in every lane, a one-word write or
+read sent to an idle engine gets its reply the same number of ``clk_div4``
+cycles after its last beat, whichever lane holds the word.
+
+Read data from the lanes is written into the read-reply buffer at most one
+lane a ``clk_div2`` cycle for each bank pair. Lanes that wait together take
+their turns in round-robin order, starting with the lane after the one
+served last. For example, after a read of lane 7 alone, data of all eight
+lanes that arrives in the same cycle is written in the order of lanes 0 to
+7. A read of lanes 0 to 3 then has its reply as early as a read of lanes 4
+to 7 does after a read of lane 3 alone.
 
 Host and design on one word
 ---------------------------

@@ -97,7 +97,9 @@ testbench described below catches them.
    * - lane 91
      - The queue counts the entry set aside for the next word as taken, so
        it holds 15 words rather than 16.
-     - Not caught. Capacity only. The plan accepts any depth from 8 to 24.
+     - Caught by the lane port testbench, ``test=acks``, described below.
+       With every step forecast busy the lane must take exactly 19 one-word
+       beats ("Lane ports"). With the mutant it takes 18.
    * - lane 94
      - ``spine_req_ready`` stays high during the spine side's reset.
      - Caught by the lane port testbench, at the power-on reset of every
@@ -108,13 +110,18 @@ testbench described below catches them.
    * - top 6
      - Lane 6 moves a response into its empty offer register only in the
        last ``clk_core`` cycle of a ``clk_div2`` cycle.
-     - Not caught. A lane-6 response waits at most one more ``clk_div2``
-       cycle, and order and data stay the same.
+     - Caught by ``test=workload``, described below. A one-word command
+       on an idle engine must get its reply as late on every lane
+       ("Lanes"). With the mutant a lane-6 read of bank 0 takes 17
+       ``clk_div4`` cycles against 16 on lane 0, and a write of bank 1 16
+       against 15.
    * - top 14
      - The reply buffer's first half always starts its lane search at lane
        4, so lanes 4 to 7 go before 0 to 3.
-     - Not caught. Only the order of writes into the reply buffer changes,
-       which delays replies but never reorders them.
+     - Caught by ``test=workload``, described below. The read of the
+       four lanes after the lane served last must get its reply as late
+       whichever lane that was ("Lanes"). With the mutant it takes 20
+       ``clk_div4`` cycles after lane 0 and 17 to 19 after the others.
 
 Lanes 5 and 19 were proved by ``tb/collector_proof.py``, which builds the
 collector and a mutated copy side by side and runs a 4-step induction. The
@@ -133,9 +140,9 @@ whole target took 47.6 s while a lane sign-off run shared the machine:
 check mutant, whose counterexample fails at step 10.
 
 Lane 91 and tops 6 and 14 change only when something happens, never what
-happens. Catching them would need a latency or capacity bound with zero
-margin, set from the RTL and not from a rule in the interface, so we wrote
-none.
+happens, and no rule of the interface held them at first. Section "Queue
+depth and lane service" below states the rules that they break and checks
+them.
 
 .. list-table:: Sign-off's mutant check, all / control, before and after the new checks
    :header-rows: 1
@@ -241,3 +248,103 @@ the lane's unit bench cover. The reset check on the spine applies the
 rule of "Resets" for the top's ports to the lane's divided reset. The
 bench did not run in sign-off's gate-level simulation, which was not part
 of this run.
+
+Queue depth and lane service
+----------------------------
+
+Lane 91 and tops 6 and 14 change only how many words the lane holds and
+how soon a reply leaves, so we looked for rules of the design as built
+that an integrator can rely on and that these mutants break. Two went
+into *Ratline-BDE interface*, and both are exact on the RTL, so the
+checks compare counts and reply times for equality rather than against a
+bound:
+
+* "Lane ports" gives the depth of the lane: 16 words in the request queue
+  and three beats in the gearbox. With every step forecast busy the lane
+  therefore takes exactly 19 one-word beats before ``spine_req_ready``
+  stays low.
+* A new section "Lanes", after "Ordering", says that the top serves the
+  lanes alike. A one-word command on an idle engine gets its reply
+  equally late on every lane, and the read-reply buffer takes waiting
+  lanes in round-robin order, starting with the lane after the one served
+  last.
+
+Lane 91 is caught by a step at the start of ``test=acks`` in the lane
+port testbench. It sends 23 one-word writes over the four banks with
+every step forecast busy, waits 400 cycles and counts the beats taken.
+The mutant loses the last free entry only after a cycle in which no word
+enters. The two words of a beat enter back to back, so eleven two-word
+beats fill the lane with or without it, and the check uses one-word
+beats.
+
+Tops 6 and 14 are caught by two checks at the end of ``test=workload``,
+whose slot model (``PATTERN_QUARTER``) frees bank ``b`` of every lane in
+the same steps. The first sends one-word reads and then writes to each
+bank of each lane, one at a time on an idle engine, and compares every
+reply time with lane 0's. The second reads one lane alone, holds every
+bank with design writes while a 128-byte read of the four lanes after it
+and one of the other four wait, frees the banks, and times the first
+reply from there. All eight lanes then return their data in the same
+cycle. It does this after each of the eight lanes and compares the eight
+times. The bench stays at twelve runs.
+
+The workload run on the RTL, and the runs that caught each mutant in the
+mutant checks below::
+
+  one-word replies: 15 to 18 clk_div4 cycles after the command
+  reads of the four lanes after the lane served last: reply 17 clk_div4 cycles after the banks freed
+
+  top 6:   BENCH ERROR cycle 8221: one-word read of bank 0: reply after 17 clk_div4 cycles on lane 6, 16 on lane 0
+           BENCH ERROR cycle 13765: one-word write of bank 1: reply after 16 clk_div4 cycles on lane 6, 15 on lane 0
+  top 14:  BENCH ERROR cycle 17365: read of the four lanes after lane 1: reply 19 clk_div4 cycles after the banks freed, 20 after lane 0
+           (and five more, 17 to 19 after lanes 3 to 7)
+  lane 91: ERROR cycle 471: 18 one-word beats taken with every step busy and spine_req_ready 0, expected 19 and 0
+
+We also applied each change by hand to a copy of the RTL and ran the
+same checks in the simulator. They fail there with the same figures, and
+pass on the RTL in ``make bench`` and ``make lane-port-bench``. For
+top 6 the copy loaded the empty offer register in the last cycle of a
+``clk_div2`` cycle without the mutant's further condition on
+``offer_room``.
+
+.. list-table:: Sign-off's mutant check, all / control, with the depth and lane checks
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+     - Survivors after
+   * - lane
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 20 of 20
+     - lanes 5 and 19, proved equivalent above
+   * - top
+     - 28 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+     - none
+
+Each figure comes from ``signoff run signoff/bde_lane.toml --only
+bench,coverage,mutants -j 4`` or the same run of ``bde.toml``, all four
+ending in SIGNOFF PARTIAL with bench, coverage and mutants passed. The
+top's "before" run was made on a clean copy of the tree before these
+changes. Both top runs set aside mutant 13 (an inverted address bit of
+the verified-write buffer's upper macro) by rule and drew another, and
+the lane runs again replaced lane 14 as equivalent. The top bench alone,
+which is the lane's own bench and binds at a release, still catches 27 of
+30 and 18 of 20 lane mutants (90.0% both), because lane 91 shows only on
+the lane's ports.
+Coverage did not move: lane 100% of 421 lines and 142 branches, top 99.5%
+(1,330 of 1,337) and 99.2% (589 of 594).
+
+The workload run grows from 7,327 to 21,243 cycles. The twelve runs took
+9.9 s together in Verilator (``make bench-verilator``), within the 40 s
+budget, and ``test=acks`` of the port bench 1,441 cycles.
+
+Both lane checks compare lanes with one another, so a change that slows
+every lane alike still passes them, and they run only on an idle engine
+with a quarter slot model. The depth check holds words with the forecast
+alone. With acknowledgements held back at the spine instead, the RTL
+takes 22 one-word beats, a figure that the interface does not state and
+no check uses. The depth of 19 beats must move with ``QUEUE_DEPTH``,
+which the plan allows anywhere from 8 to 24. None of these checks ran in
+gate-level simulation.

@@ -92,7 +92,7 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 | Top's own logic | 17,000 planned, ceiling 34,000 | 32,578 cells from synthesis | top sign-off, `runs/12` |
 | Whole engine | about 209,000 instances | 226,115 logic cells from synthesis, the lane counted eight times | top sign-off (levels), `runs/12` |
 | Coverage | 90% of lines and branches | lane 100% and 100%; top 99.5% and 99.2%; toggles 91.1% | both sign-offs, `runs/10` |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 and 19 with its port testbench (27 and 18 by the top's testbench alone, which binds at a release); top 28 and 20; lane 5 and 19 proved equivalent | lane whole sign-off and top `--only bench,coverage,mutants`, `runs/10` |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 and 20 with its port testbench (27 and 18 by the top's testbench alone, which binds at a release); top 30 and 20; lane 5 and 19 proved equivalent | both levels `--only bench,coverage,mutants`, `runs/10` |
 
 Flat timing is the project's own view across the hierarchy. Its port
 budgets count from one of the lanes' registers, which are nearly all of
@@ -106,8 +106,9 @@ four changes we tried, none of which is in the flow.
 Known weaknesses, each with its test or run: a write held across a divided
 reset in the gearbox skid behaves as the interface document says but the
 plan does not spell out; the workload bound (8.98 against 9.0 cycles) and
-the 50-cycle reply bound leave little room; mutants lane 91 and top 6 and
-14 survive, each with its reason in `runs/10`.
+the 50-cycle reply bound leave little room; the lane depth and lane
+service checks that catch mutants lane 91 and top 6 and 14 compare exact
+counts and reply times, which must move with the design (`runs/10`).
 
 ## Building and testing
 
