@@ -13,7 +13,10 @@ keep, and the figures of the block as built.
 Every measured figure here comes from the final layouts of both levels in
 run 12 (*Whole sign-off of both levels*), from their sign-off runs, or from
 the project's checks on those layouts, and each names its source. The top
-is not signed off as a whole (section Known limits).
+is not signed off as a whole (section Known limits). The current flow adds
+hold pads on some of the lane's bank inputs (run 15), which moves the
+bank-pin slacks and clock latencies below by a few ps. Until the padded
+layouts have their whole sign-off, the figures here stay those of run 12.
 
 Views
 -----
@@ -608,19 +611,23 @@ constraints, and capture is not signed off.
 Known limits
 ------------
 
-* The top is not signed off. Its last whole sign-off run (run 13) judged
-  every check and ended in SIGNOFF FAIL on clocks: ``host_phase`` and
-  ``stg_phase`` come straight from the divider's flops at the root of
-  ``clk_core``, 479 ps at SS from the mean of that clock's port registers
-  against a bar of 46.9 ps. Their hold at the chip's side is met through
-  long hold chains. Parasitics and electrical stay open on the 7,688 bank
-  nets and ports, which have no wire and no top cell by design, and the
-  top floorplan check stands in for the top's side of them.
-* The flat timing of both routed levels misses hold at the bank ports by
-  up to 6.5 ps at SS and 7.8 ps at FF in mode ``func`` (3.6 and 7.6 ps in
-  mode ``shift``) and setup at ``stg_phase`` by 4.1 ps, where sign-off,
-  which times the lanes by their Liberty models, meets both (runs 11 and
-  14).
+* The top is not signed off. Its last whole sign-off run (run 15, on the
+  layouts of run 12) judged every check and ended in SIGNOFF OPEN. Clocks
+  fails its port-register rule for ``clk_core``: the divider's nine flops
+  at the clock root pull the mean of the top's ``clk_core`` registers to
+  528 ps at SS, and ``host_up``, ``stg_up`` and the ``sched_start``
+  register sit 84.6 ps from it against 46.9 ps. ``host_phase`` and
+  ``stg_phase`` leave from two of those root flops, and their hold at the
+  chip's side is met through long hold chains. Parasitics and electrical
+  stay open on the 7,688 bank nets and ports, which have no wire and no
+  top cell by design, and the top floorplan check stands in for the top's
+  side of them.
+* The flat timing of both routed levels of run 12 misses hold at the bank
+  ports by up to 6.5 ps at SS and 7.8 ps at FF in mode ``func`` (3.6 and
+  7.6 ps in mode ``shift``) and setup at ``stg_phase`` by 4.1 ps, where
+  sign-off, which times the lanes by their Liberty models, meets both (runs
+  11 and 14). The padded layouts of the current flow pass it, with 0.3 ps
+  of setup at SS and 1.5 ps of hold at FF to spare (run 15).
 * The bank-port windows were balanced on this placement. A rebuild that
   moves the top's placement can leave hold misses at the bank inputs at
   FF that the ECO rounds do not see, as one such rebuild did by 7.2 ps

@@ -291,6 +291,46 @@ Three things limit what these builds show:
   inputs against a top register. No build closed the gap at all three
   corners at once, which is the lane branches' tracking (finding F2).
 
+The padded layouts
+------------------
+
+The flow with the pad stage is now the committed flow, and its layouts are
+those of E7. The lane's whole sign-off (``signoff run
+signoff/bde_lane.toml --record -j 4``) on them, with the lane-depth and
+lane-service checks of runs/10 in its benches, ended in SIGNOFF PASS with
+27 checks. Its figures moved a little from run 12:
+
+.. list-table:: Lane whole sign-off, run 12 and the padded lane
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Padded lane
+   * - Setup slack, SS
+     - +39.0 ps
+     - +38.9 ps
+   * - Hold slack, FF
+     - +4.8 ps
+     - +4.8 ps
+   * - Cell area
+     - 5,051.7 um\ :sup:`2`
+     - 5,075.8 um\ :sup:`2`
+   * - Power
+     - 14.05 mW
+     - 15.23 mW
+   * - IR drop
+     - 0.63%
+     - 0.78%
+   * - Mutants, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 20 of 20
+
+Power and IR drop rose. The layout gained 330 pads, and the bench runs
+behind the activity changed too, and we did not separate the two. The project's
+own checks on the E7 layouts passed: the SLVT share (19.88% of 328,847
+instances), the scan shift through all 80 top chains, the four-state check,
+the top floorplan check and the top constraint check in both modes.
+
 What follows
 ------------
 
@@ -301,5 +341,7 @@ shows that both views can then pass. The E6 margins are thin (flat setup
 +0.3 ps at SS, hold +1.5 ps at FF), and a rebuild that moves the top moves
 them by a few ps.
 
-Not run: a whole sign-off of the E6 layouts and a second placement of the
-E6 top.
+Not run: a whole sign-off of the top on the padded layouts, which was
+started after this record, a second placement of the E6 top, and the
+hand-off views, crossing report and integration notes of the padded
+layouts.

@@ -128,6 +128,16 @@ the standard-cell area without fill, taps or macros.
      - not checked
      - n/a
 
+   * - `Divider flops and the budgets' reference register <15_reference_register.rst>`_
+     - bde_lane, bde
+     - GDS, whole sign-off of the run-12 top (OPEN on clocks and two 'tool:' rows), trial builds E1 to E7, whole sign-off of the padded lane (PASS)
+     - lane +38.9, top +6.1 (E7, ``--only slack``)
+     - 0
+     - lane +4.8, top +7.5 (func, FF); flat +1.5
+     - 0
+     - 0
+     - 5,075.8 / not read
+
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
 which have no layout.
