@@ -18,9 +18,12 @@ review table (`doc/design_review.rst`) and the integration notes
 
 ## Status
 
+The layouts of this README are those that the flow has built since
+commit `1b8320d`, which added the lane's bank pads. Rows that name run 12
+come from the layouts before it.
+
 The lane (`bde_lane`) is **signed off**: its whole sign-off run on the
-current layout, bank pads included, ends in SIGNOFF PASS with 27 checks
-(`runs/15`). The top (`bde`) is **not signed off**. Its open items stand in
+current layout ends in SIGNOFF PASS with 27 checks (`runs/15`). The top (`bde`) is **not signed off**. Its open items stand in
 `signoff/pending` with their figures, and the table below gives each
 target and the run that measured it.
 
