@@ -331,6 +331,33 @@ own checks on the E7 layouts passed: the SLVT share (19.88% of 328,847
 instances), the scan shift through all 80 top chains, the four-state check,
 the top floorplan check and the top constraint check in both modes.
 
+A whole run of the top on the padded layouts (``signoff run
+signoff/bde.toml --record``, commit ``07b62fb``) started at 22:00 and was
+stopped at 23:05 at the end of this record's session, before its timing
+audits ended, so it has no verdict. The checks it had judged by then:
+
+.. list-table:: Whole run of the padded top, stopped before the audits ended
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Ended at (s)
+   * - lock, size, structure, design, equiv, bench, coverage, placement,
+       gatesim, crossings, mutants, grid, rtl, lvs, drc
+     - PASS (mutants 30 of 30 and 20 of 20 control)
+     - 1,195 (drc)
+   * - slack, corners
+     - PASS, 48 of 48: setup +6.1 ps (``func``, SS), hold +12.2 / +9.8 /
+       +7.5 ps at SS / TT / FF
+     - 1,759
+   * - parasitics, electrical
+     - OPEN on their 'tool:' rows, as before
+     - 1,758
+   * - clocks, sdc, exceptions, constrained, power, ir, macros, routing,
+       levels, goals
+     - not judged
+     - 
+
 What follows
 ------------
 
@@ -341,7 +368,6 @@ shows that both views can then pass. The E6 margins are thin (flat setup
 +0.3 ps at SS, hold +1.5 ps at FF), and a rebuild that moves the top moves
 them by a few ps.
 
-Not run: a whole sign-off of the top on the padded layouts, which was
-started after this record, a second placement of the E6 top, and the
-hand-off views, crossing report and integration notes of the padded
-layouts.
+Not run: the rest of the top's whole run on the padded layouts, with its
+verdict, a second placement of the E6 top, and the hand-off views,
+crossing report and integration notes of the padded layouts.
