@@ -23,8 +23,9 @@ proc mean {values} {
 # register arrivals
 # The latency of a register is midway between the early and late arrival of
 # the rising edge at its clock pin, counted from the clk_core port (or the
-# clk_fab port). The divider's own flops clock the divided trees and are no
-# sinks of them, so they are counted apart.
+# clk_fab port). The divider's phase flags and falling-edge enable flops
+# are clocked on a branch of their own, just behind the divider's gates,
+# and are counted apart.
 set domains {clk_core clk_div2 clk_div4 clk_fab}
 set falling [lmap pin [all_registers -fall_clock [all_clocks] -clock_pins] { get_full_name $pin }]
 set arrival [dict create]
@@ -34,7 +35,7 @@ set slew_worst 0.0
 set slew_worst_pin ""
 foreach pin [all_registers -clock_pins] {
   set cell [get_full_name [get_cells -of_objects $pin]]
-  if {[string match u_clocks.u_divider.* $cell]} {
+  if {[regexp {^u_clocks\.u_divider\.div[24]_(enable|phase)} $cell]} {
     incr divider_registers
     continue
   }

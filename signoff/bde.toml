@@ -48,14 +48,15 @@ name = ["host_phase", "stg_phase", "host_up", "stg_up"]
 modes = ["func"]
 output_ns = [0.0, 0.5625]
 
-# The divider's flops are clocked apart: they sit on a branch of their own at
-# the root of clk_core, because the enables of the divided clocks' gates must
-# change while the gates' clk_core is low, and the phase flops feed those
-# enables in half a cycle. The phase flags leave from two of them, and the
-# flow's hold chains on host_phase and stg_phase make up their early clock.
+# The divider's phase flags are clocked apart: with the two gate enable
+# flops they sit on a branch of their own just behind the divider's gates,
+# because the enables must change while the gates' clk_core is low and take
+# the flags in half a cycle. The divider's reset stages and counter are on
+# the register tree with the top's other clk_core registers. The flow's
+# hold chains on host_phase and stg_phase make up the flags' early clock.
 [[timing.offset]]
-name = ["u_clocks.u_divider.*"]
-reason = "the divider's flops, clocked at the root of clk_core so that the divided clocks' gate enables change while clk_core is low; host_phase and stg_phase leave from two of them through hold chains that the flow sizes against the port budget"
+name = ["u_clocks.u_divider.div2_phase*", "u_clocks.u_divider.div4_phase*"]
+reason = "the divider's phase flags, clocked with its two gate enable flops on a branch about 190 ps after the divider's gates at SS, so that the enables, which take the flags half a cycle later, change while the gates' clk_core is low; stg_phase and host_phase leave from them through hold chains that the flow sizes against the port budget"
 
 # clock ports are driven harder than data ports
 [[timing.port]]

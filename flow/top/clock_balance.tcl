@@ -20,7 +20,7 @@ set lane_core_pins [get_pins u_lane*/clk_core]
 set lane_div2_pins [get_pins u_lane*/clk_div2]
 set core_registers {}
 foreach pin [clock_pins clk_core] {
-  if {![string match u_clocks.* [get_full_name $pin]]} {
+  if {![regexp {^u_clocks\.u_divider\.div[24]_(enable|phase)} [get_full_name $pin]]} {
     lappend core_registers $pin
   }
 }
@@ -50,6 +50,12 @@ set div2_start [mean_arrival $div2_registers]
 delay_to [branch_driver {clock_core_common[0-9]*}] $lane_core_pins $lane_core_target lanes_core_balance
 delay_to [branch_driver {clock_lanes_div2[0-9]*}] $lane_div2_pins $lane_div2_target lanes_div2_balance
 delay_to [branch_driver {clock_core_registers[0-9]*}] $core_registers $core_target core_balance
+# The phase branch keeps its place behind the gates (see the clock tree
+# stage).
+set phase_registers [get_pins {u_clocks.u_divider.div2_enable*/CLK u_clocks.u_divider.div4_enable*/CLK
+  u_clocks.u_divider.div2_phase*/CLK u_clocks.u_divider.div4_phase*/CLK}]
+delay_to [branch_driver {clock_phases[0-9]*}] $phase_registers \
+  [expr {[latency [get_pins u_clocks.u_divider.u_div2_gate/A]] + $phase_delay}] phases_balance
 delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $top_divided_target div2_balance 7.5
 delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $top_divided_target div4_balance 7.5
 

@@ -29,6 +29,9 @@ proc clock_pins {clock} {
 # are clocked with the top's own registers.
 set core_target 617
 set divided_target 685
+# The divider's phase and enable flops, after the divider's gates (see the
+# clock tree stage)
+set phase_delay 190
 set latency_file [open $::env(LANE_VIEWS)/bde_lane_latency_ss.txt]
 set lane_latency [read $latency_file]
 close $latency_file

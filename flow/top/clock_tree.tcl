@@ -62,22 +62,28 @@ $inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
 # pins get branches of their own, so that each can be delayed alone. The
 # test inputs of the muxes sit on the divider branch, which keeps mode
 # shift close to mode func.
-# The divider's own flops and the inverter of its falling-edge flops
-# belong on the divider branch too. Their enables must change while the
-# gates' clk_core is low, which fails by hundreds of ps if they sit on the
-# delayed register tree.
+# The port budgets count from the mean arrival of every clk_core register
+# of the top, so the divider keeps only four flops off the register tree:
+# the two phase flags and the two falling-edge enable flops behind the
+# inverter, which sit on a phase branch of their own (see "Phase branch"
+# below). The divider's reset stages and counter are ordinary clk_core
+# registers on the register tree.
 set divider_pins {}
 set core_registers {}
+set phase_pins {}
 foreach iterm [[driver_net u_clocks.u_divider.u_div2_gate A] getITerms] {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   if {![$iterm isInputSignal] || [string match u_lane* $name]} continue
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  if {[string match u_clocks.* $name] || [$iterm getInst] eq $inverter} {
+  if {[$iterm getInst] eq $inverter || [regexp {^u_clocks\.u_divider\.div[24]_phase} $name]} {
+    lappend phase_pins $pin
+  } elseif {[string match u_clocks.* $name] && ![[[$iterm getInst] getMaster] isSequential]} {
     lappend divider_pins $pin
   } else {
     lappend core_registers $pin
   }
 }
+if {[llength $phase_pins] != 3} { error "expected the inverter and two phase flops on the clk_core root net, found [llength $phase_pins] pins" }
 set lane_core_pins [get_pins u_lane*/clk_core]
 set lane_div2_pins [get_pins u_lane*/clk_div2]
 set branch_location [list [expr {$cluster_x / 1000.0 + 3}] [expr {$cluster_y / 1000.0}]]
@@ -86,6 +92,9 @@ set core_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $core
 set divider_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $branch_location \
   -load_pins $divider_pins \
   -buffer_name clock_divider -net_name clock_divider_net]
+set phase_buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -location $branch_location \
+  -load_pins $phase_pins \
+  -buffer_name clock_phases -net_name clock_phases_net]
 set lane_core_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $lane_core_pins -location $branch_location \
   -buffer_name clock_lanes_core -net_name clock_lanes_core_net]
 set lane_div2_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $lane_div2_pins -location $branch_location \
@@ -187,6 +196,26 @@ set div2_registers [clock_pins clk_div2]
 set div4_registers [clock_pins clk_div4]
 set fab_registers [clock_pins clk_fab]
 delay_to [$core_buffer getName] $core_registers $core_target core
+
+# Phase branch
+# The enable flops must change while the gates' clk_core is low: from
+# their falling edge to the gates' next rising edge they have half a
+# period, less their clock-to-output (113 ps at SS for the x1 flop), the
+# uncertainty and the derates. On the register tree they would miss that
+# by about 300 ps, and with the phase flags there as well the half cycle
+# from flag to enable failed both ways in a trial build (gating -30 ps,
+# enable setup -7 ps at SS). The four flops go on one branch, aimed
+# phase_delay (clock_targets.tcl) after the gates' clk_core: the gating
+# check keeps about 100 ps at SS, and the four pull the mean of the top's
+# clk_core registers by about a quarter of what the nine root flops of
+# before did. The phase flags take the counter from the register tree a
+# cycle later and the enables take the flags half a cycle later, both on
+# paths with hundreds of ps to spare.
+set phase_registers [get_pins {u_clocks.u_divider.div2_enable*/CLK u_clocks.u_divider.div4_enable*/CLK
+  u_clocks.u_divider.div2_phase*/CLK u_clocks.u_divider.div4_phase*/CLK}]
+if {[llength $phase_registers] != 4} { error "expected the divider's four phase and enable flops, found [llength $phase_registers]" }
+delay_to [$phase_buffer getName] $phase_registers \
+  [expr {[latency [get_pins u_clocks.u_divider.u_div2_gate/A]] + $phase_delay}] phases
 delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $divided_target div2
 delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $divided_target div4
 
@@ -200,7 +229,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 foreach clock {clk_core clk_div2 clk_div4 clk_fab} {
-  set pins [lsearch -all -inline -not -glob [lmap pin [clock_pins $clock] { get_full_name $pin }] u_clocks.*]
+  set pins [lsearch -all -inline -not -regexp [lmap pin [clock_pins $clock] { get_full_name $pin }] {^u_clocks\.u_divider\.div[24]_(enable|phase)}]
   set pins [lmap name $pins { get_pins [string map {[ \\[ ] \\]} $name] }]
   set values [lmap pin $pins { latency $pin }]
   puts [format "%s: %d registers, mean %.1f ps, min %.1f, max %.1f" $clock [llength $pins] \

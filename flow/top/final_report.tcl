@@ -49,7 +49,7 @@ if {$mode eq "func"} {
     set clocks [lmap one [get_property $pin clocks] { get_name $one }]
     if {[llength $clocks] != 1} continue
     set instance [sta::sta_to_db_inst [$pin instance]]
-    if {[[$instance getMaster] isBlock] || [string match u_clocks.* [$instance getName]]} continue
+    if {[[$instance getMaster] isBlock] || [regexp {^u_clocks\.u_divider\.div[24]_(enable|phase)} [$instance getName]]} continue
     dict set arrivals $clocks [get_full_name $pin] [latency $pin]
   }
   foreach clock {clk_core clk_div2 clk_div4 clk_fab} {

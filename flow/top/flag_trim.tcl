@@ -1,11 +1,11 @@
 # Flag outputs
-# host_phase and stg_phase come from the divider's flops, which are clocked
-# about 550 ps ahead of the port budgets' reference, so their paths need
-# long hold chains. The hold rounds of both modes each pad them, and
-# stg_phase ended 144 ps over its setup budget at SS. Hold buffers come out
-# of these paths, the longest first, while setup misses and the removal
-# leaves 5 ps of hold at SS and at FF (an SLVT buffer's delay at FF taken as
-# its SS delay over 1.6).
+# host_phase and stg_phase come from the divider's phase flags, which are
+# clocked on the divider's phase branch about 380 ps ahead of the port
+# budgets' reference at SS, so their paths need long hold chains. The hold
+# rounds of both modes each pad them, and stg_phase once ended 144 ps over
+# its setup budget at SS. Hold buffers come out of these paths, the longest
+# first, while setup misses and the removal leaves 5 ps of hold at SS and
+# at FF (an SLVT buffer's delay at FF taken as its SS delay over 1.6).
 
 proc port_slack {port side corner} {
   set paths [find_timing_paths -to [get_ports $port] -path_delay $side -corner $corner]
