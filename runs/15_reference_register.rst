@@ -289,7 +289,7 @@ Three things limit what these builds show:
 * In E4 the AHB inputs missed hold in ``shift`` at FF (``scan_fab``,
   -6.2 ps). The gap at FF was 7.4 ps there, and the top's flow times these
   inputs against a top register. No build closed the gap at all three
-  corners at once, which is the lane branches' tracking (finding F2).
+  corners at once, which is the lane branches' tracking across corners.
 
 The padded layouts
 ------------------
