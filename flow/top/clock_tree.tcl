@@ -57,6 +57,12 @@ set inverter [[[driver_net [lindex [lsearch -all -inline -glob [lmap inst [$bloc
   u_clocks.u_divider.div2_enable*] 0] CLK] getFirstOutput] getInst]
 $inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
 
+# The inverter joins the divider's flops by the clock port. Left where the
+# placer put it, 110 um away, its wires gave the enable flops a clock slew
+# of 70 ps at TT.
+$inverter setLocation $cluster_x [expr {$cluster_y - 270}]
+$inverter setPlacementStatus PLACED
+
 # Branches
 # The top's clk_core registers, the divider gates and each clock's lane
 # pins get branches of their own, so that each can be delayed alone. The
