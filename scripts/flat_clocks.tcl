@@ -35,6 +35,12 @@ set slew_worst 0.0
 set slew_worst_pin ""
 foreach pin [all_registers -clock_pins] {
   set cell [get_full_name [get_cells -of_objects $pin]]
+  set slew [tcl::mathfunc::max [figure [get_property $pin slew_max_rise] "rising slew at $cell"] \
+    [figure [get_property $pin slew_max_fall] "falling slew at $cell"]]
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_worst_pin [get_full_name $pin]
+  }
   if {[regexp {^u_clocks\.u_divider\.div[24]_(enable|phase)} $cell]} {
     incr divider_registers
     continue
@@ -50,11 +56,6 @@ foreach pin [all_registers -clock_pins] {
   set early [figure [get_property $pin arrival_min_rise] "early arrival at $cell"]
   dict set arrival $cell [expr {($late + $early) / 2.0}]
   dict set register_clock $cell [lindex $clocks 0]
-  set slew [figure [get_property $pin slew_max_rise] "rising slew at $cell"]
-  if {$slew > $slew_worst} {
-    set slew_worst $slew
-    set slew_worst_pin [get_full_name $pin]
-  }
 }
 
 # insertion and skew of each domain
