@@ -7,7 +7,7 @@ registers on ``clk_core`` port paths must lie within 5% of the period
 The divider's nine flops sat at the clock root, 49 to 80 ps at SS, and
 pulled that mean to 528 ps, while ``host_up``, ``stg_up`` and the
 ``sched_start`` register sat near 610 ps, 84.6 ps away. This record gives
-the fix, the two trial builds behind it, what the fix did to flat timing
+the fix, the trial builds behind it, what the fix did to flat timing
 across both levels, and a trial of matched lane branches that was not
 taken into the flow. Every build here is the committed lane with the top
 rebuilt from its clock tree stage onwards, at ``THREADS=8``.
@@ -87,11 +87,9 @@ before, so their hold chains are shorter. After the flag round,
 ``stg_phase`` kept 10.3 ps of setup at SS and ``host_phase`` 29.2 ps.
 
 Sign-off's slack check of this top (``signoff run --only clocks,slack``)
-passes 48 of 48 items. Its clocks check waits for the timing audit, so its
-verdict comes from the whole run of the release (runs/17). The project's
-probe of the same layouts measures what the rule measures, the mean
-arrival over every ``clk_core`` register of the top, midway between early
-and late:
+passes 48 of 48 items. The project's probe of the same layouts measures
+what the clocks rule measures, the mean arrival over every ``clk_core``
+register of the top, midway between early and late:
 
 .. list-table:: Top clk_core registers, mode func, trial build B
    :header-rows: 1
@@ -120,11 +118,33 @@ and late:
 Against runs/15 (84.6, 61.8 and 49.5 ps) the port registers moved 65 ps
 nearer the mean at SS. The pending row for this rule is removed.
 
-Flat timing on trial build B
-----------------------------
+The clocks check of the same run, which waits for the timing audit,
+ended after 6,994 s. The port-register rule passed, and one other item
+failed::
 
-The rebuilt top moved the flat view's bank windows by a few ps, and
-``make flat-timing`` misses in two of its four cases:
+    fail slew/func/TT: 70.141 ps (at most 60), u_clocks.u_divider.div4_enable$_DFF_N_/CLK; 2 of 6847 pins over
+
+The inverter ahead of the two enable flops is not one of the divider's
+named cells, so it was not moved to the clock port with them, and the
+placer had left it 110 um away. Its two long wires slowed the enable flops'
+clock. The project's clock report had passed this layout because it set
+the divider's flops apart before it judged slew.
+
+Build D: the inverter beside the enable flops (the flow now)
+------------------------------------------------------------
+
+The tree stage now places the inverter with the divider's flops, and the
+clock report judges the rising and falling slew at every register clock
+pin before it sets the divider's flops apart. On build B that report now
+fails at 70.2 ps. On build D it passes, with the worst clock pin at TT an
+SRAM's (48.6 ps). The flow's report of D gives setup +7.3 ps at SS and hold
++7.5 / +7.4 / +6.2 ps at SS / TT / FF.
+
+Flat timing on builds B and D
+-----------------------------
+
+The rebuilt top moved the flat view's bank windows by a few ps. On build
+B, ``make flat-timing`` misses in two of its four cases:
 
 .. list-table::
    :header-rows: 1
@@ -197,14 +217,19 @@ report their clock pins arrive at 421.5 and 422.1 ps at SS (the others
 slacks, ``make bank-pads`` found no pad or step that fits six endpoints
 (for example ``return_data[186]``: hold 11.2 ps at FF, setup -1.9 ps at SS,
 one pad), because a step gives 1.3 ps of hold for 5 ps of setup, and its
-list was not taken. The flat clock report of the same build passes:
-``clk_core`` skew 76.0 ps and insertion 610.4 ps at SS, 7,688 bank-port
+list was not taken. On build D the misses moved again: ``func`` at SS
+misses setup by 1.5 ps on three ``return_data`` inputs of lane 2 (hold
++7.2 ps), ``func`` at FF keeps hold +1.6 ps, and ``shift`` passes at SS and
+FF (hold +15.2 and +1.8 ps). Lane 2 then has 2.9 ps of hold at FF, so its
+window is 1.4 ps wide across the two corners, and a delay of its clock
+by about 2 ps at SS would close both sides. The flat clock report of B
+passes: ``clk_core`` skew 76.0 ps and insertion 610.4 ps at SS, 7,688 bank-port
 registers within 8.5 ps of the mean, every crossing within 100 ps.
 
 Matched lane branches (trial, not in the flow)
 ----------------------------------------------
 
-A scratch branch of the flow built both lane clocks by hand, in place of
+A trial of the flow (branch ``trial-lane-trees``) built both lane clocks by hand, in place of
 the tree builder: a trunk to the middle of the four lane columns, one
 buffer at the middle of each half, one by each column and from there the
 column's two pins across the spine, all BUFx12f with matched wires, clear
