@@ -137,6 +137,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,075.8 / not read
+   * - `The divider's flops off the clock root <16_divider_branch.rst>`_
+     - bde
+     - GDS, trial builds A, B and D of the top, ``--only clocks,slack`` on B (clocks FAIL on the enable flops' slew), flat timing, matched lane tree trials C1 and C2 (not taken)
+     - top +7.3 (D, flow's report); flat -1.5 (D, func SS)
+     - 0
+     - top +6.2 (D, func, FF); flat +1.6 (D, func, FF)
+     - 0
+     - 0
+     - not read
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
