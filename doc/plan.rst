@@ -16,7 +16,7 @@ The block is built in ASAP7 at a 1.0667 GHz core clock. It is a top
 (``bde``) and one hardened lane partition (``bde_lane``), which the top
 places eight times. We planned on about 24,000 instances a lane and 17,000
 of the top's own, 209,000 in all, and six ``fakeram_256x128`` SRAMs.
-Synthesis gives 24,204 cells a lane and 32,578 of the top's own, about
+Synthesis gives 24,204 cells a lane and 32,570 of the top's own, about
 226,000 in all, and section Floorplan explains why the top came out
 larger. What is seen at the ports and registers, packet formats, outcomes
 and resets included, is given in *Ratline-BDE interface*, and a testbench
@@ -398,8 +398,8 @@ Posted staging writes
 Floorplan
 ---------
 
-The sizes and places below are those of the final layouts of run 12
-(*Whole sign-off of both levels*), read from the final DEF of each level.
+The sizes and places below are those of the final layouts of run 17
+(*Release run*), read from the final DEF of each level.
 A rebuild that changes the top's clock trees keeps the outline and the
 macro places, but it can move the top's own cells and change their count.
 
@@ -415,8 +415,8 @@ this to 4,232.7 um\ :sup:`2`. Divided by 0.58 and fitted at 3:2 to the
 site and row grid, that is a core of 104.652 x 69.930 um (259 rows, 7,318
 um\ :sup:`2`). With 1.08 um on each side the die is 106.812 x 72.090 um
 (7,700 um\ :sup:`2`), and the 106.812 um edge faces the cluster. The core
-starts at 57.8%, and the routed lane's 5,051.7 um\ :sup:`2` of cells,
-taps and fill aside, fill 69% of it (run 12).
+starts at 57.8%, and the routed lane's 5,075.8 um\ :sup:`2` of cells,
+taps and fill aside, fill 69% of it (run 17).
 
 The bank edge carries 961 pins (960 bank signals and ``bank_up``) at the
 die boundary. Of these, 550 are on M3, mostly 0.216 um (six tracks)
@@ -505,9 +505,10 @@ The window runs west along the spine with the same number of register
 stages to each lane, and ``WINDOW_LEAD`` covers them. The crossbar has a
 register stage at each lane. As placed, the reply builder and the register
 block sit at the west edge in front of the SRAMs, the parser and the write
-buffer's logic around the west SRAMs, the transaction table just west of
-the middle, the crossbar across the middle, and the staging port and the
-slot model in the east half. The picture, which ``make unit-picture``
+buffer's logic around the west SRAMs, the transaction table just east of
+them, the read-reply buffer's logic by the north lanes near the middle, the
+crossbar along both lane rows, and the staging port and the slot model in
+the east half. The picture, which ``make unit-picture``
 draws from the final DEF, shows each unit's cells in its own colour.
 
 .. image:: ../runs/bde_units.png
@@ -521,10 +522,10 @@ Size of the top's own logic
 
 We planned on 17,000 instances of the top's own logic, about 2,210
 um\ :sup:`2` at 0.13 um\ :sup:`2` each. Synthesis of the frozen RTL gives
-32,578 cells (4,582 um\ :sup:`2`), placement and its repair make them
-58,502, and the final layout has 59,242 standard cells (7,443.8
+32,570 cells (4,587.9 um\ :sup:`2`), placement and its repair make them
+58,004, and the final layout has 59,574 standard cells (7,492.4
 um\ :sup:`2`), besides the 8 lanes, the 6 SRAMs, 12,831 taps and end caps
-and 1,563,910 fill cells. The table counts them by unit, with the taps and
+and 1,563,058 fill cells. The table counts them by unit, with the taps and
 fill after the total. A register belongs to the unit in its name. The
 synthesized gates have no hierarchical names, so each gate or buffer is
 counted with the unit that most of the cells it drives belong to, or
@@ -532,7 +533,7 @@ failing that most of its drivers, which puts logic with the registers it
 feeds. Added buffers and the clock tree are counted by the names the
 layout flow gives them.
 
-.. list-table:: Top's own cells by unit, final top of run 12 (``make unit-picture``)
+.. list-table:: Top's own cells by unit, final top of run 17 (``make unit-picture``)
    :header-rows: 1
 
    * - Unit
@@ -541,65 +542,65 @@ layout flow gives them.
      - Registers
      - Area, final (um\ :sup:`2`)
    * - ``u_engine.u_parser``
-     - 3,200
-     - 3,206
+     - 3,217
+     - 3,221
      - 724
-     - 528.4
+     - 529.1
    * - ``u_engine.u_table``
      - 3,419
-     - 3,422
+     - 3,421
      - 547
-     - 474.7
+     - 477.5
    * - ``u_engine.u_dispatcher``
-     - 964
-     - 973
+     - 954
+     - 957
      - 235
-     - 159.4
+     - 158.4
    * - ``u_engine.u_write_buffer``
-     - 1,572
-     - 1,572
+     - 1,563
+     - 1,562
      - 0
-     - 180.5
+     - 179.8
    * - ``u_engine.u_crossbar``
-     - 10,195
-     - 10,206
+     - 10,174
+     - 10,156
      - 2,830
-     - 1,692.8
+     - 1,694.2
    * - ``u_engine.u_slot_model``
-     - 3,796
-     - 3,799
+     - 3,792
+     - 3,810
      - 905
-     - 625.8
+     - 622.1
    * - ``u_engine.u_staging``
+     - 1,474
      - 1,476
-     - 1,481
      - 652
-     - 305.1
+     - 307.3
    * - ``u_engine.u_reply_buffer``
-     - 1,814
-     - 1,817
+     - 1,803
+     - 1,806
      - 8
-     - 229.7
+     - 230.6
    * - ``u_engine.u_reply_builder``
-     - 5,036
-     - 5,032
+     - 5,064
+     - 5,064
      - 642
-     - 729.7
+     - 737.9
    * - ``u_engine``, outside the units above
      - 5
      - 5
      - 2
      - 0.9
    * - ``u_registers``
-     - 938
-     - 940
+     - 942
+     - 943
      - 228
-     - 146.1
+     - 146.3
    * - ``u_resets``
      - 127
-     - 114
+     - 115
      - 65
-     - 26.2
+     - 26.4
    * - ``u_clocks``
      - 36
      - 37
@@ -607,29 +608,29 @@ layout flow gives them.
      - 6.1
    * - repair buffers
      - 0
-     - 19,490
+     - 19,557
      - 0
-     - 1,664.6
+     - 1,684.4
    * - hold buffers
      - 0
-     - 5,590
+     - 5,836
      - 0
-     - 478.3
+     - 490.8
    * - clock tree
      - 0
-     - 781
+     - 727
      - 0
-     - 131.1
+     - 128.6
    * - port buffers
      - 0
-     - 777
+     - 881
      - 0
-     - 64.5
+     - 72.1
    * - all
-     - 32,578
-     - 59,242
+     - 32,570
+     - 59,574
      - 6,847
-     - 7,443.8
+     - 7,492.4
    * - taps and end caps
      - 0
      - 12,831
@@ -637,25 +638,26 @@ layout flow gives them.
      - 374.2
    * - fill
      - 0
-     - 1,563,910
+     - 1,563,058
      - 0
-     - 45,286.7
+     - 45,238.2
 
 The logic itself is nearly twice the estimate. The size round of run 5
 (*Top's own logic: size round*) took the first synthesis from 51,515 cells
 down to about 32,600 and named what remains. The crossbar registers every
-lane bus at both ends of the spine, about 2,600 flops, and is 10,195 cells,
+lane bus at both ends of the spine, about 2,600 flops, and is 10,174 cells,
 nearly a third of the top. Each of the 6,847 registers also brings an
 inverter, because the kit's flops have an inverted output only, and
-synthesis uses 7,435 of the smallest inverter. The estimate counted none
-of the cells that the layout adds. There are 26,638 of them after routing,
-and repair leaves the logic itself 26 cells larger. Most are repair buffers on the
-long spine buses, of which 8,477 are counted with the crossbar, 3,097 with
-the read-reply buffer, 1,998 with the staging port and 1,870 with the slot
-model. The 5,590 hold buffers come from hold repair in both modes at SS
-and FF, most of them in the parser (2,017), the staging port (914) and
-the reply builder (714). The average cell is 0.126 um\ :sup:`2`, close to
-the 0.13 assumed, so the area grows with the count.
+synthesis uses 7,472 of the smallest inverter. The estimate counted none
+of the cells that the layout adds. There are 27,001 of them after routing,
+and the logic itself ends 3 cells larger than synthesis left it. Most are
+repair buffers on the long spine buses, of which 8,520 are counted with
+the crossbar, 3,144 with the read-reply buffer, 2,225 with the staging
+port and 1,704 with the slot model. The 5,836 hold buffers come from hold
+repair in both modes at SS and FF, most of them in the parser (2,064), the
+crossbar (1,297), the staging port (740) and the reply builder (600). The
+average cell is 0.126 um\ :sup:`2`, close to the 0.13 assumed, so the area
+grows with the count.
 
 The top's own cells take 13% of the 56,975 um\ :sup:`2` spine. With the
 six SRAMs (8,427 um\ :sup:`2`) they fill 23% of the 69,087
@@ -752,6 +754,25 @@ also reported at TT and FF. The project's scripts report insertion,
 skew, and each crossing's worst slack and inter-clock skew, at both levels
 and flat.
 
+The divider makes each divided clock by gating ``clk_core`` with an AND
+gate, whose enable flop changes on the falling edge. Its reset stages,
+joint-reset flag and two counter bits are ordinary ``clk_core`` registers
+on the register tree. Its two phase flags and two enable flops sit on a
+branch of their own, aimed 190 ps after the AND gates at SS
+(``phase_delay`` in ``flow/top/clock_targets.tcl``). An enable must change
+while its gate's ``clk_core`` is low. From the enable flop's falling edge
+to the gate's next rising edge there is half a period (468.75 ps), less the
+flop's clock-to-output (113 ps at SS), the uncertainty and the derates. On
+the register tree, some 600 ps down, the enables would miss that by about
+300 ps. The phase flags share their branch because the enables take the
+flags half a cycle later, and no branch between the gates and the register
+tree served both ends of that half cycle in a trial build (runs/16). The
+flags take the counter from the register tree a cycle later, with hundreds
+of ps to spare. The port budgets count from the mean arrival over every
+``clk_core`` register of the top, and the four early flops pull that mean
+by about a quarter of what the divider's nine flops did when all of them
+sat at the clock root.
+
 Power
 -----
 
@@ -787,7 +808,7 @@ As built, each lane's 6,767 flops are all on its chains, seven on
 on no chain. Its other 6,832 make one chain on ``clk_core`` (50 flops),
 eleven on ``clk_div2`` (471 to 474), three on ``clk_div4`` (482 to 484)
 and one on ``clk_fab`` (121), from the stitch of the final layouts of run
-12.
+17.
 
 Throughput
 ----------
@@ -864,5 +885,5 @@ rest is judged by the sign-off command with the specification's limits.
 Figures measured on the built design, such as cell counts, slack, skew,
 power and IR drop, are recorded in ``runs/`` and summarized in the README.
 In this document only the cell counts and the sizes and places of
-sections Floorplan and Scan are measured, on the final layouts of run 12
+sections Floorplan and Scan are measured, on the final layouts of run 17
 and their synthesis. Every other figure is a target or an estimate.
