@@ -10,13 +10,12 @@ formats, registers and reset outcomes are specified in *Ratline-BDE
 interface*. These notes give what the chip must supply, the rules it must
 keep, and the figures of the block as built.
 
-Every measured figure here comes from the final layouts of both levels in
-run 12 (*Whole sign-off of both levels*), from their sign-off runs, or from
-the project's checks on those layouts, and each names its source. The top
-is not signed off as a whole (section Known limits). The current flow adds
-hold pads on some of the lane's bank inputs (run 15), which moves the
-bank-pin slacks and clock latencies below by a few ps. Until the padded
-layouts have their whole sign-off, the figures here stay those of run 12.
+Every measured figure here comes from run 17 (*Release run*), which built
+both levels from a clean checkout and signed them off. The figures are
+taken from its final layouts, from the sign-off of each level, or from the
+project's checks on those layouts, and each names its source. The lane
+passed its sign-off, and the top's whole sign-off ended in
+@@TOP:verdict@@ (section Known limits).
 
 Views
 -----
@@ -72,10 +71,10 @@ a ``MANIFEST``.
      - worst slack and inter-clock skew of each clock crossing
 
 The kit has one set of extraction rules, so the SPEF files of a level
-carry the same parasitics at every corner (184.8 pF of wire at the top,
-top sign-off of run 12). The lane's SDC adds a source latency and
-inter-clock uncertainties that time its crossings as the top clocks it,
-and its Liberty views are written without them.
+carry the same parasitics at every corner (@@TOP:wire_capacitance_pf@@ pF
+of wire at the top, top sign-off of run 17). The lane's SDC adds a source
+latency and inter-clock uncertainties that time its crossings as the top
+clocks it, and its Liberty views are written without them.
 
 The kit has only a typical view of ``fakeram_256x128``, and no layout of
 it. Three of the views and figures rest on that:
@@ -100,7 +99,7 @@ four on the south edge, each with its bank ports on the block's outer
 edge, so each cluster must be placed against its own lane. Bank *b*
 belongs to lane *b*/4.
 
-.. list-table:: Lanes in the final top (lower-left corner of the outline)
+.. list-table:: Lanes in the final top of run 17 (lower-left corner of the outline)
    :header-rows: 1
 
    * - Lane
@@ -125,7 +124,7 @@ on the same layer and with the same shape, and the two meet without a
 wire. The top therefore has no cell and no wire on the 7,688 bank nets,
 and the lane's own buffer and register stand behind each of them.
 
-.. list-table:: Pins of the top, final DEF
+.. list-table:: Pins of the top, final DEF of run 17
    :header-rows: 1
 
    * - Pins
@@ -145,11 +144,13 @@ and the lane's own buffer and register stand behind each of them.
      - straps across the die, and stubs at the west and east edges
      - M9 straps, M8 stubs
 
-The clock ports sit near the middle of the west edge, ``clk_core`` at y =
-128.412 um on M4 and ``clk_fab`` at y = 123.088 um on M6. The block routes
-signals on M2 to M7, and its supply mesh is on M8 and M9.
+The clock ports sit near the middle of the west edge, both on M4,
+``clk_core`` at y = 129.660 um and ``clk_fab`` at y = 122.364 um. The flow
+places the pins of the west and east edges, so a rebuild can move them.
+The block routes signals on M2 to M7, and its supply mesh is on M8 and
+M9.
 
-.. list-table:: Pins of the lane, lane LEF (edges as placed in R0)
+.. list-table:: Pins of the lane, lane LEF of run 17 (edges as placed in R0)
    :header-rows: 1
 
    * - Pins
@@ -183,10 +184,10 @@ corner, with each mean within 5%. These values match the clusters, so the
 chip's tree must reach the block's ``clk_core`` pin at the same time as it
 reaches the clusters' clock roots. The bank-port budgets below assume
 this. The flat clock report (``make clock-report`` on the final layouts of
-run 12) measures the means over all registers of each clock, lanes
+run 17) measures the means over all registers of each clock, lanes
 included.
 
-.. list-table:: Mean insertion from the block's clock pins, flat, ps
+.. list-table:: Mean insertion from the block's clock pins, flat, run 17, ps
    :header-rows: 1
 
    * - Clock
@@ -195,32 +196,32 @@ included.
      - TT
      - FF
    * - ``clk_core``
-     - 47,468
-     - 596.8
-     - 436.1
-     - 345.6
+     - 47,473
+     - 610.4
+     - 444.3
+     - 351.1
    * - ``clk_div2``
      - 11,939
-     - 687.9
-     - 490.8
-     - 379.7
+     - 682.6
+     - 484.9
+     - 374.0
    * - ``clk_div4``
      - 1,450
-     - 687.6
-     - 497.4
-     - 392.6
+     - 685.0
+     - 497.9
+     - 395.0
    * - ``clk_fab`` (from ``clk_fab``)
      - 123
-     - 632.2
-     - 467.6
-     - 377.9
+     - 659.9
+     - 486.7
+     - 392.1
 
-Skew within a domain is at most 86.3 ps (``clk_div2`` at SS), and the
-7,688 bank-port registers are within 7.5 ps of the ``clk_core`` mean at
-SS, 4.5 ps at TT and 4.6 ps at FF. The lane clock pins are reached as
+Skew within a domain is at most 76.0 ps (``clk_core`` at SS), and the
+7,688 bank-port registers are within 8.5 ps of the ``clk_core`` mean at
+SS, 4.3 ps at TT and 4.6 ps at FF. The lane clock pins are reached as
 follows.
 
-.. list-table:: Arrival at the lane clock pins, flat clock report, ps
+.. list-table:: Arrival at the lane clock pins, flat clock report of run 17, ps
    :header-rows: 1
 
    * - Corner
@@ -228,17 +229,17 @@ follows.
      - ``clk_div2``, eight lanes
      - ``clk_div2`` after ``clk_core``
    * - SS
-     - 408.4 to 414.3
-     - 559.8 to 572.5
-     - 148.3 to 161.3
+     - 421.5 to 427.8
+     - 558.2 to 566.9
+     - 132.0 to 142.1
    * - TT
-     - 303.2 to 306.2
-     - 401.0 to 405.6
-     - 95.8 to 102.2
+     - 311.0 to 313.1
+     - 391.1 to 397.6
+     - 78.7 to 85.4
    * - FF
-     - 242.2 to 244.8
-     - 307.7 to 311.1
-     - 63.4 to 68.9
+     - 247.5 to 250.3
+     - 296.4 to 304.4
+     - 48.2 to 54.9
 
 The lane's Liberty model gives the earliest and latest register behind
 each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The
@@ -246,7 +247,7 @@ top aligns each lane pin with the mean latency of the lane's port
 registers instead, which the lane writes beside its Liberty views. The
 table gives both, with the Liberty values at a 20 ps input transition.
 
-.. list-table:: Clock latency inside the lane, lane views of run 12, ps
+.. list-table:: Clock latency inside the lane, lane views of run 17, ps
    :header-rows: 1
 
    * - Corner
@@ -255,27 +256,29 @@ table gives both, with the Liberty values at a 20 ps input transition.
      - ``clk_div2``, Liberty min / max
      - ``clk_div2``, spine registers' mean
    * - SS
-     - 161.7 / 250.3
-     - 172.0
+     - 161.8 / 250.3
+     - 172.4
      - 110.8 / 127.2
      - 110.5
    * - TT
      - 116.8 / 176.2
-     - 122.7
+     - 123.0
      - 79.4 / 91.9
      - 78.0
    * - FF
      - 90.6 / 134.0
-     - 95.5
+     - 95.7
      - 61.2 / 71.7
      - 60.4
 
 Note that the lane's SDC assumes ``clk_div2`` reaches its pin 123 ps after
-``clk_core`` at SS and 68 ps at FF. In this top the offset is up to 161
-ps at SS, and the lanes' gearbox crossings are closed by the flat clock
-report, which times them with the real offset (worst setup slack 30.0 ps,
-``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS). A top that reuses the
-lane views must check these crossings in the same way.
+``clk_core`` at SS and 68 ps at FF. In this top the offset is 132 to 142
+ps at SS and 48 to 55 ps at FF. The lanes' gearbox crossings are closed by
+the flat clock report, which times them with the real offset (worst setup
+slack 48.7 ps, ``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS, and worst
+hold slack 30.9 ps, ``clk_div2`` to ``clk_core`` in ``u_lane1`` at FF). A
+top that reuses the lane views must check these crossings in the same
+way.
 
 Clusters
 --------
@@ -292,40 +295,42 @@ The bank ports are registered at the lane pins. The cluster and the wiring
 to it may use 610 ps of each 937.5 ps cycle on inputs and on outputs,
 measured from the mean clock arrival at the port registers, with a minimum
 delay of 0 ps for hold. The table gives the slack that the final top
-leaves at each lane's bank pins with these budgets. Note that the hold
-margins at FF are a few ps, and that the flat timing of both levels misses
-them (section Known limits).
+leaves at each lane's bank pins with these budgets, as the top's sign-off
+times them with the lanes' Liberty models. Note that every input margin
+lies between 5.8 and 12.8 ps, and that the flat timing of both levels,
+which times the lanes' own cells, misses a few of them (section Known
+limits).
 
-.. list-table:: Slack at each lane's bank pins, final top, run 11, ps
+.. list-table:: Slack at each lane's bank pins, top sign-off of run 17, ps
    :header-rows: 1
 
    * - Lane
      - Inputs: setup SS / hold SS / hold FF
      - Outputs: setup SS / hold SS / hold FF
    * - ``u_lane0``
-     - +3.7 / +9.5 / +1.5
-     - +43.1 / +18.8 / +6.7
+     - +8.5 / +9.5 / +8.1
+     - +89.1 / +93.9 / +44.4
    * - ``u_lane1``
-     - +3.1 / +10.0 / +1.5
-     - +43.6 / +18.2 / +6.7
+     - +9.1 / +8.9 / +7.6
+     - +88.5 / +94.5 / +44.7
    * - ``u_lane2``
-     - +5.1 / +8.0 / +3.4
-     - +41.6 / +20.3 / +5.1
+     - +9.7 / +9.0 / +7.1
+     - +88.6 / +95.1 / +45.5
    * - ``u_lane3``
-     - +5.2 / +7.9 / +2.1
-     - +41.5 / +20.3 / +6.3
+     - +6.4 / +12.4 / +5.8
+     - +92.0 / +91.8 / +46.5
    * - ``u_lane4``
-     - +6.8 / +6.1 / +1.3
-     - +39.6 / +21.9 / +6.9
+     - +10.3 / +7.6 / +8.4
+     - +87.2 / +95.7 / +44.1
    * - ``u_lane5``
-     - +4.2 / +8.8 / +1.0
-     - +42.4 / +19.4 / +7.2
+     - +8.0 / +10.1 / +8.1
+     - +89.7 / +93.4 / +44.3
    * - ``u_lane6``
-     - +5.0 / +8.1 / +3.2
-     - +41.7 / +20.2 / +5.3
+     - +9.1 / +9.7 / +7.4
+     - +89.3 / +94.5 / +45.3
    * - ``u_lane7``
-     - +4.7 / +8.5 / +2.8
-     - +42.1 / +19.8 / +5.7
+     - +6.1 / +12.8 / +6.0
+     - +92.3 / +91.5 / +46.3
 
 A cluster must present no strobe while its lane's ``bank_up`` is low.
 ``bank_up`` is a registered ``clk_core`` output, one bit a lane, and a
@@ -417,11 +422,12 @@ on the chip's side. The phase is taken from the outputs, not counted from
 reset, because the divider restarts at every power-on reset.
 
 The budgets of these ports count from the mean of the divided clocks,
-which reach their registers about 91 ps after the ``clk_core`` mean at SS
-(687.6 ps for ``clk_div4`` and 687.9 ps for ``clk_div2``, against 596.8
-ps). A chip register on ``clk_core`` that is clocked with the clusters
-therefore samples the block's outputs about 91 ps earlier than the budget
-assumes, and its launches reach the block that much earlier.
+which reach their registers 72 to 75 ps after the ``clk_core`` mean at SS
+(685.0 ps for ``clk_div4`` and 682.6 ps for ``clk_div2``, against 610.4
+ps, flat clock report of run 17). A chip register on ``clk_core`` that is
+clocked with the clusters therefore samples the block's outputs about
+73 ps earlier than the budget assumes, and its launches reach the block
+that much earlier.
 
 While ``host_up`` is low the host must drop every outstanding reply and
 any part-sent command packet, and while ``stg_up`` is low the staging
@@ -506,7 +512,7 @@ Power is taken on the workload run of the testbench at TT in mode
 ``func``. The top's analysis takes each lane as a macro drawing the power
 of the lane's own run at its M6 pins.
 
-.. list-table:: Power, sign-off of both levels in run 12
+.. list-table:: Power, sign-off of both levels in run 17
    :header-rows: 1
 
    * - Load
@@ -514,33 +520,37 @@ of the lane's own run at its M6 pins.
      - Power
    * - ``bde_lane``
      - 8
-     - 14.05 mW each, 112.4 mW in all
+     - 15.23 mW a lane in the lane's sign-off (121.8 mW for eight), and
+       @@TOP:lane_power_mw@@ mW a lane as the top's analysis takes it
    * - ``fakeram_256x128``
      - 6
-     - 27.5 mW in all (estimate), 9.5 mW from the SRAM's typical Liberty
+     - @@TOP:sram_power_mw@@ mW in all (estimate),
+       @@TOP:sram_liberty_power_mw@@ mW from the SRAM's typical Liberty
        view and 3 mW each from the top's sign-off configuration
    * - top's own cells
-     - 59,242
-     - 11.4 mW (clock tree 3.2, registers 4.2, logic 4.0)
+     - 59,574
+     - @@TOP:own_power_mw@@ mW (clock tree @@TOP:own_clock_power_mw@@,
+       registers @@TOP:own_register_power_mw@@, logic
+       @@TOP:own_logic_power_mw@@)
    * - block
      -
-     - 151.2 mW (estimate)
+     - @@TOP:power_mw@@ mW (estimate)
 
-.. list-table:: Static IR drop, sign-off of both levels in run 12
+.. list-table:: Static IR drop, sign-off of both levels in run 17
    :header-rows: 1
 
    * - Level
      - Worst drop
      - Budget
    * - lane, from its M6 pins
-     - 0.63% on VSS (4.40 mV), 0.53% on VDD (3.72 mV)
+     - 0.78% on VSS (5.46 mV), 0.65% on VDD (4.57 mV)
      - 1%
    * - top, from the M9 pins to the lane and SRAM pins (estimate)
-     - 1.05% on VSS (7.32 mV, at ``u_lane6``), 1.02% on VDD (7.17 mV, at
-       ``u_lane1``)
+     - @@TOP:ir_drop_vss@@ on VSS, @@TOP:ir_drop_vdd@@ on VDD
      - 2%
 
-The two levels add to at most 1.68% of the 3% budget.
+Together the two levels take at most @@TOP:ir_sum_pct@@% of the 3% budget
+(0.78% in the lane and @@TOP:ir_drop_pct@@% in the top).
 
 Scan
 ----
@@ -553,7 +563,7 @@ of lane *k*, and indices 64 to 79 are the top's own. A chain holds at most
 1,000 flops and stays inside one clock tree. The 15 flops of the divider
 and the reset synchronizers are on no chain.
 
-.. list-table:: Chains of the final netlists (run 12)
+.. list-table:: Chains of the final netlists (run 17)
    :header-rows: 1
 
    * - Index
@@ -605,29 +615,67 @@ number of flops gives out its input inverted. A shift goes as follows:
 
 The project's scan shift simulation (``make scan-shift``) runs this on the
 final netlists and passes through all 80 chains of the top and the 8 of
-the lane (runs 11 and 12). Only shift is timed in the block's
+the lane (run 17). Only shift is timed in the block's
 constraints, and capture is not signed off.
 
 Known limits
 ------------
 
-* The top is not signed off. Its last whole sign-off run (run 15, on the
-  layouts of run 12) judged every check and ended in SIGNOFF OPEN. Clocks
-  fails its port-register rule for ``clk_core``: the divider's nine flops
-  at the clock root pull the mean of the top's ``clk_core`` registers to
-  528 ps at SS, and ``host_up``, ``stg_up`` and the ``sched_start``
-  register sit 84.6 ps from it against 46.9 ps. ``host_phase`` and
-  ``stg_phase`` leave from two of those root flops, and their hold at the
-  chip's side is met through long hold chains. Parasitics and electrical
-  stay open on the 7,688 bank nets and ports, which have no wire and no
-  top cell by design, and the top floorplan check stands in for the top's
-  side of them.
-* The flat timing of both routed levels of run 12 misses hold at the bank
-  ports by up to 6.5 ps at SS and 7.8 ps at FF in mode ``func`` (3.6 and
-  7.6 ps in mode ``shift``) and setup at ``stg_phase`` by 4.1 ps, where
-  sign-off, which times the lanes by their Liberty models, meets both (runs
-  11 and 14). The padded layouts of the current flow pass it, with 0.3 ps
-  of setup at SS and 1.5 ps of hold at FF to spare (run 15).
+* The top's whole sign-off of run 17 ended in @@TOP:verdict@@. Two of its
+  items can't be judged on this floorplan: parasitics and the electrical
+  check's port buffers on the 7,688 bank nets and ports. These have no
+  wire and no top cell by design, because each top bank port lies on the
+  lane pin it is wired to. ``make top-floorplan-check`` stands in for the
+  top's side of them, and the lane's own buffers at those pins pass the
+  lane's sign-off.
+* The clocks rule that puts the registers on ``clk_core`` port paths
+  within 5% of the period (46.9 ps) of the top's ``clk_core`` mean is now
+  met by the clock tree. The divider's nine flops used to sit at the clock
+  root and pulled that mean 84.6 ps away from ``host_up``, ``stg_up`` and
+  the ``sched_start`` register at SS (runs/15). Only its two phase flags
+  and two enable flops are now early, on a branch of their own, and the
+  port registers sit 16 to 19 ps from the mean at SS, TT and FF (runs/16,
+  on a trial build whose flat timing and flat clock report figures the
+  release layouts repeat to the tenth of a ps). Sign-off's clocks check of
+  run 17 gives @@TOP:clocks@@. ``host_phase``
+  and ``stg_phase`` still leave from the early phase flags, about 400 ps
+  ahead of the budgets' reference at SS, and the flow's hold chains on
+  them make up the difference.
+* Flat timing across both levels misses at the bank inputs in two of its
+  four cases, as the table shows (``make flat-timing`` on the final
+  layouts of run 17). Every miss is at a ``return_data`` input of a lane's
+  bank port. Nine of the ten setup misses and all four hold misses are in
+  lanes 3 and 7, and the tenth setup miss (0.1 ps) is in lane 5.
+
+  .. list-table:: Flat timing of both levels, run 17, ps
+     :header-rows: 1
+
+     * - Case
+       - Setup WNS
+       - Hold WNS
+     * - ``func``, SS
+       - -2.1 (10 endpoints)
+       - +6.6
+     * - ``func``, FF
+       - +137.9
+       - +1.3
+     * - ``shift``, SS
+       - +3,590.2
+       - +8.3
+     * - ``shift``, FF
+       - +4,483.3
+       - -0.7 (4 endpoints)
+
+* The east lanes' clock branches don't track the west ones across corners.
+  Lanes 3 and 7 are reached first at SS (422.1 and 421.5 ps against 423.4
+  to 427.8 ps for the others) and last at FF (250.3 and 249.8 ps against
+  247.5 to 249.5 ps, flat clock report of run 17). Their bank inputs
+  therefore lose setup at SS and hold at FF together, and moving one lane
+  clock can't fix both. In a trial, a hand-built tree with matched lane
+  branches kept the four lanes of each half within 1 ps of each other,
+  but the east half still arrived 4.5 ps late at SS and 3 ps late at FF,
+  and its flat timing missed by more than the flow's tree. It was not
+  taken into the flow (runs/16, section Matched lane branches).
 * The bank-port windows were balanced on this placement. A rebuild that
   moves the top's placement can leave hold misses at the bank inputs at
   FF that the ECO rounds do not see, as one such rebuild did by 7.2 ps
@@ -635,10 +683,12 @@ Known limits
 * The SRAM has a typical view and no layout, so the top's SS and FF
   timing through it, its power and its IR drop are estimates, and the
   merged GDS holds an empty SRAM cell.
-* The lane's constraints assume a smaller ``clk_div2`` offset at its pins
-  than this top gives, and only the flat clock report times the lanes'
-  crossings with the real one (section Clocks).
+* The ``clk_div2`` offset at the lane pins is larger at SS and smaller at
+  FF in this top than the lane's constraints assume, and only the flat
+  clock report times the lanes' crossings with the real one (section
+  Clocks).
 * Sustained 256-byte writes take 8.98 ``clk_div4`` cycles a write against
-  the limit of 9.0 (run 4), so the workload has little room.
+  the limit of 9.0 (lane sign-off of run 17), so the workload has little
+  room.
 * No LEF abstract or Liberty model of the whole block is delivered.
 * Capture in test mode is not timed or signed off.
