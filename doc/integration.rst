@@ -637,9 +637,9 @@ Known limits
   port registers sit 16 to 19 ps from the mean at SS, TT and FF (runs/16,
   on a trial build whose flat timing and flat clock report figures the
   release layouts repeat to the tenth of a ps). Sign-off's clocks check of
-  run 17 gives @@TOP:clocks@@. ``host_phase``
-  and ``stg_phase`` still leave from the early phase flags, about 400 ps
-  ahead of the budgets' reference at SS, and the flow's hold chains on
+  run 17 gives @@TOP:clocks@@. ``host_phase`` and ``stg_phase`` still
+  leave from the early phase flags, about 400 ps ahead of the budgets'
+  reference at SS in the same trial build, and the flow's hold chains on
   them make up the difference.
 * Flat timing across both levels misses at the bank inputs in two of its
   four cases, as the table shows (``make flat-timing`` on the final
