@@ -649,15 +649,15 @@ lane bus at both ends of the spine, about 2,600 flops, and is 10,174 cells,
 nearly a third of the top. Each of the 6,847 registers also brings an
 inverter, because the kit's flops have an inverted output only, and
 synthesis uses 7,472 of the smallest inverter. The estimate counted none
-of the cells that the layout adds. There are 27,001 of them after routing,
-and the logic itself ends 3 cells larger than synthesis left it. Most are
-repair buffers on the long spine buses, of which 8,520 are counted with
-the crossbar, 3,144 with the read-reply buffer, 2,225 with the staging
-port and 1,704 with the slot model. The 5,836 hold buffers come from hold
-repair in both modes at SS and FF, most of them in the parser (2,064), the
-crossbar (1,297), the staging port (740) and the reply builder (600). The
-average cell is 0.126 um\ :sup:`2`, close to the 0.13 assumed, so the area
-grows with the count.
+of the cells that the layout adds. There are 27,001 of them after
+routing. Most are repair buffers on the long spine buses, of which 8,520
+are counted with the crossbar, 3,144 with the read-reply buffer, 2,225
+with the staging port and 1,704 with the slot model. The 5,836 hold
+buffers come from hold repair in both modes at SS and FF, most of them in
+the parser (2,064), the crossbar (1,297), the staging port (740) and the
+reply builder (600). The logic itself ends 3 cells larger than synthesis
+left it. The average cell is 0.126 um\ :sup:`2`, close to the 0.13
+assumed, so the area grows with the count.
 
 The top's own cells take 13% of the 56,975 um\ :sup:`2` spine. With the
 six SRAMs (8,427 um\ :sup:`2`) they fill 23% of the 69,087
