@@ -523,9 +523,9 @@ Size of the top's own logic
 We planned on 17,000 instances of the top's own logic, about 2,210
 um\ :sup:`2` at 0.13 um\ :sup:`2` each. Synthesis of the frozen RTL gives
 32,570 cells (4,587.9 um\ :sup:`2`), placement and its repair make them
-58,004, and the final layout has 59,574 standard cells (7,492.4
+58,004, and the final layout has 57,760 standard cells (7,377.4
 um\ :sup:`2`), besides the 8 lanes, the 6 SRAMs, 12,831 taps and end caps
-and 1,563,058 fill cells. The table counts them by unit, with the taps and
+and 1,566,345 fill cells. The table counts them by unit, with the taps and
 fill after the total. A register belongs to the unit in its name. The
 synthesized gates have no hierarchical names, so each gate or buffer is
 counted with the unit that most of the cells it drives belong to, or
@@ -545,12 +545,12 @@ layout flow gives them.
      - 3,217
      - 3,221
      - 724
-     - 529.1
+     - 528.8
    * - ``u_engine.u_table``
      - 3,419
-     - 3,421
+     - 3,423
      - 547
-     - 477.5
+     - 477.6
    * - ``u_engine.u_dispatcher``
      - 954
      - 957
@@ -560,32 +560,32 @@ layout flow gives them.
      - 1,563
      - 1,562
      - 0
-     - 179.8
+     - 179.7
    * - ``u_engine.u_crossbar``
      - 10,174
-     - 10,156
+     - 10,155
      - 2,830
-     - 1,694.2
+     - 1,693.1
    * - ``u_engine.u_slot_model``
      - 3,792
-     - 3,810
+     - 3,809
      - 905
-     - 622.1
+     - 621.7
    * - ``u_engine.u_staging``
      - 1,474
      - 1,476
      - 652
-     - 307.3
+     - 307.1
    * - ``u_engine.u_reply_buffer``
      - 1,803
-     - 1,806
+     - 1,808
      - 8
-     - 230.6
+     - 230.2
    * - ``u_engine.u_reply_builder``
      - 5,064
-     - 5,064
+     - 5,062
      - 642
-     - 737.9
+     - 737.5
    * - ``u_engine``, outside the units above
      - 5
      - 5
@@ -608,29 +608,29 @@ layout flow gives them.
      - 6.1
    * - repair buffers
      - 0
-     - 19,557
+     - 18,047
      - 0
-     - 1,684.4
+     - 1,595.3
    * - hold buffers
      - 0
-     - 5,836
+     - 5,546
      - 0
-     - 490.8
+     - 468.0
    * - clock tree
      - 0
-     - 727
+     - 731
      - 0
-     - 128.6
+     - 128.8
    * - port buffers
      - 0
-     - 881
+     - 863
      - 0
-     - 72.1
+     - 71.3
    * - all
      - 32,570
-     - 59,574
+     - 57,760
      - 6,847
-     - 7,492.4
+     - 7,377.4
    * - taps and end caps
      - 0
      - 12,831
@@ -638,9 +638,9 @@ layout flow gives them.
      - 374.2
    * - fill
      - 0
-     - 1,563,058
+     - 1,566,345
      - 0
-     - 45,238.2
+     - 45,353.2
 
 The logic itself is nearly twice the estimate. The size round of run 5
 (*Top's own logic: size round*) took the first synthesis from 51,515 cells
@@ -649,14 +649,14 @@ lane bus at both ends of the spine, about 2,600 flops, and is 10,174 cells,
 nearly a third of the top. Each of the 6,847 registers also brings an
 inverter, because the kit's flops have an inverted output only, and
 synthesis uses 7,472 of the smallest inverter. The estimate counted none
-of the cells that the layout adds. There are 27,001 of them after
-routing. Most are repair buffers on the long spine buses, of which 8,520
-are counted with the crossbar, 3,144 with the read-reply buffer, 2,225
-with the staging port and 1,704 with the slot model. The 5,836 hold
+of the cells that the layout adds. There are 25,187 of them after
+routing. Most are repair buffers on the long spine buses, of which 7,748
+are counted with the crossbar, 3,002 with the read-reply buffer, 1,899
+with the staging port and 1,581 with the slot model. The 5,546 hold
 buffers come from hold repair in both modes at SS and FF, most of them in
-the parser (2,064), the crossbar (1,297), the staging port (740) and the
-reply builder (600). The logic itself ends 3 cells larger than synthesis
-left it. The average cell is 0.126 um\ :sup:`2`, close to the 0.13
+the parser (2,132), the crossbar (1,014), the staging port (720) and the
+reply builder (562). The logic itself ends 3 cells larger than synthesis
+left it. The average cell is 0.128 um\ :sup:`2`, close to the 0.13
 assumed, so the area grows with the count.
 
 The top's own cells take 13% of the 56,975 um\ :sup:`2` spine. With the
