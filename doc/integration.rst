@@ -197,28 +197,28 @@ included.
      - FF
    * - ``clk_core``
      - 47,473
-     - 610.4
-     - 444.3
-     - 351.1
+     - 609.9
+     - 443.1
+     - 349.7
    * - ``clk_div2``
      - 11,939
-     - 682.6
-     - 484.9
-     - 374.0
+     - 693.4
+     - 493.4
+     - 381.2
    * - ``clk_div4``
      - 1,450
-     - 685.0
-     - 497.9
-     - 395.0
+     - 688.2
+     - 500.3
+     - 396.7
    * - ``clk_fab`` (from ``clk_fab``)
      - 123
-     - 659.9
-     - 486.7
-     - 392.1
+     - 658.0
+     - 485.1
+     - 390.8
 
-Skew within a domain is at most 76.0 ps (``clk_core`` at SS), and the
-7,688 bank-port registers are within 8.5 ps of the ``clk_core`` mean at
-SS, 4.3 ps at TT and 4.6 ps at FF. The lane clock pins are reached as
+Skew within a domain is at most 75.7 ps (``clk_core`` at SS), and the
+7,688 bank-port registers are within 8.1 ps of the ``clk_core`` mean at
+SS, 5.2 ps at TT and 6.0 ps at FF. The lane clock pins are reached as
 follows.
 
 .. list-table:: Arrival at the lane clock pins, flat clock report of run 17, ps
@@ -229,17 +229,17 @@ follows.
      - ``clk_div2``, eight lanes
      - ``clk_div2`` after ``clk_core``
    * - SS
-     - 421.5 to 427.8
-     - 558.2 to 566.9
-     - 132.0 to 142.1
+     - 420.8 to 426.5
+     - 576.9 to 585.9
+     - 151.8 to 159.9
    * - TT
-     - 311.0 to 313.1
-     - 391.1 to 397.6
-     - 78.7 to 85.4
+     - 309.3 to 312.3
+     - 406.7 to 412.6
+     - 94.9 to 102.2
    * - FF
-     - 247.5 to 250.3
-     - 296.4 to 304.4
-     - 48.2 to 54.9
+     - 245.6 to 248.9
+     - 309.6 to 316.6
+     - 62.8 to 69.6
 
 The lane's Liberty model gives the earliest and latest register behind
 each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The
@@ -272,11 +272,11 @@ table gives both, with the Liberty values at a 20 ps input transition.
      - 60.4
 
 Note that the lane's SDC assumes ``clk_div2`` reaches its pin 123 ps after
-``clk_core`` at SS and 68 ps at FF. In this top the offset is 132 to 142
-ps at SS and 48 to 55 ps at FF. The lanes' gearbox crossings are closed by
+``clk_core`` at SS and 68 ps at FF. In this top the offset is 152 to 160
+ps at SS and 63 to 70 ps at FF. The lanes' gearbox crossings are closed by
 the flat clock report, which times them with the real offset (worst setup
-slack 48.7 ps, ``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS, and worst
-hold slack 30.9 ps, ``clk_div2`` to ``clk_core`` in ``u_lane1`` at FF). A
+slack 29.6 ps, ``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS, and worst
+hold slack 25.0 ps, ``clk_core`` to ``clk_div2`` in ``u_lane2`` at FF). A
 top that reuses the lane views must check these crossings in the same
 way.
 
@@ -297,7 +297,7 @@ measured from the mean clock arrival at the port registers, with a minimum
 delay of 0 ps for hold. The table gives the slack that the final top
 leaves at each lane's bank pins with these budgets, as the top's sign-off
 times them with the lanes' Liberty models. Note that every input margin
-lies between 5.8 and 12.8 ps, and that the flat timing of both levels,
+lies between 6.2 and 12.0 ps, and that the flat timing of both levels,
 which times the lanes' own cells, misses a few of them (section Known
 limits).
 
@@ -308,29 +308,29 @@ limits).
      - Inputs: setup SS / hold SS / hold FF
      - Outputs: setup SS / hold SS / hold FF
    * - ``u_lane0``
-     - +8.5 / +9.5 / +8.1
-     - +89.1 / +93.9 / +44.4
+     - +10.8 / +8.0 / +8.7
+     - +87.4 / +96.1 / +44.2
    * - ``u_lane1``
-     - +9.1 / +8.9 / +7.6
-     - +88.5 / +94.5 / +44.7
+     - +10.1 / +9.0 / +7.2
+     - +88.5 / +95.4 / +45.6
    * - ``u_lane2``
-     - +9.7 / +9.0 / +7.1
-     - +88.6 / +95.1 / +45.5
+     - +7.3 / +12.0 / +7.6
+     - +91.5 / +92.6 / +45.2
    * - ``u_lane3``
-     - +6.4 / +12.4 / +5.8
-     - +92.0 / +91.8 / +46.5
+     - +8.9 / +10.1 / +6.4
+     - +89.6 / +94.2 / +46.2
    * - ``u_lane4``
-     - +10.3 / +7.6 / +8.4
-     - +87.2 / +95.7 / +44.1
+     - +9.3 / +9.7 / +10.2
+     - +89.2 / +94.6 / +42.9
    * - ``u_lane5``
-     - +8.0 / +10.1 / +8.1
-     - +89.7 / +93.4 / +44.3
+     - +9.0 / +10.2 / +7.8
+     - +89.7 / +94.2 / +45.1
    * - ``u_lane6``
-     - +9.1 / +9.7 / +7.4
-     - +89.3 / +94.5 / +45.3
+     - +11.5 / +7.5 / +6.5
+     - +87.0 / +96.7 / +46.2
    * - ``u_lane7``
-     - +6.1 / +12.8 / +6.0
-     - +92.3 / +91.5 / +46.3
+     - +9.0 / +10.0 / +6.2
+     - +89.5 / +94.3 / +46.4
 
 A cluster must present no strobe while its lane's ``bank_up`` is low.
 ``bank_up`` is a registered ``clk_core`` output, one bit a lane, and a
@@ -422,11 +422,11 @@ on the chip's side. The phase is taken from the outputs, not counted from
 reset, because the divider restarts at every power-on reset.
 
 The budgets of these ports count from the mean of the divided clocks,
-which reach their registers 72 to 75 ps after the ``clk_core`` mean at SS
-(685.0 ps for ``clk_div4`` and 682.6 ps for ``clk_div2``, against 610.4
+which reach their registers 78 to 84 ps after the ``clk_core`` mean at SS
+(688.2 ps for ``clk_div4`` and 693.4 ps for ``clk_div2``, against 609.9
 ps, flat clock report of run 17). A chip register on ``clk_core`` that is
 clocked with the clusters therefore samples the block's outputs about
-73 ps earlier than the budget assumes, and its launches reach the block
+80 ps earlier than the budget assumes, and its launches reach the block
 that much earlier.
 
 While ``host_up`` is low the host must drop every outstanding reply and
@@ -630,22 +630,20 @@ Known limits
   lane's sign-off.
 * The clocks rule that puts the registers on ``clk_core`` port paths
   within 5% of the period (46.9 ps) of the top's ``clk_core`` mean is now
-  met by the clock tree. The divider's nine flops used to sit at the clock
+  met in the clock tree. The divider's nine flops used to sit at the clock
   root and pulled that mean 84.6 ps away from ``host_up``, ``stg_up`` and
   the ``sched_start`` register at SS (runs/15). Only its two phase flags
-  and two enable flops are now early, on a branch of their own, and the
-  port registers sit 16 to 19 ps from the mean at SS, TT and FF (runs/16,
-  on a trial build whose flat timing and flat clock report figures the
-  release layouts repeat to the tenth of a ps). Sign-off's clocks check of
-  run 17 gives @@TOP:clocks@@. ``host_phase`` and ``stg_phase`` still
-  leave from the early phase flags, about 400 ps ahead of the budgets'
-  reference at SS in the same trial build, and the flow's hold chains on
-  them make up the difference.
-* Flat timing across both levels misses at the bank inputs in two of its
-  four cases, as the table shows (``make flat-timing`` on the final
-  layouts of run 17). Every miss is at a ``return_data`` input of a lane's
-  bank port. Nine of the ten setup misses and all four hold misses are in
-  lanes 3 and 7, and the tenth setup miss (0.1 ps) is in lane 5.
+  and two enable flops are now early, on a branch of their own. In the
+  trial build of runs/16, which the release flow repeats but for the place
+  of the divider's clock inverter, the port registers sat 16 to 19 ps from
+  the mean at SS, TT and FF, and the phase flags about 400 ps ahead of the
+  budgets' reference at SS. Sign-off's clocks check of run 17 gives
+  @@TOP:clocks@@. ``host_phase`` and ``stg_phase`` leave from the early
+  phase flags, and the flow's hold chains on them make up the difference.
+* Flat timing across both levels misses setup at the bank inputs by up to
+  1.5 ps in mode ``func`` at SS (``make flat-timing`` on the final layouts
+  of run 17). The three misses are ``return_data`` inputs of lane 2. The
+  other three cases pass, with 1.6 ps of hold to spare at FF.
 
   .. list-table:: Flat timing of both levels, run 17, ps
      :header-rows: 1
@@ -654,28 +652,29 @@ Known limits
        - Setup WNS
        - Hold WNS
      * - ``func``, SS
-       - -2.1 (10 endpoints)
-       - +6.6
+       - -1.5 (3 endpoints)
+       - +7.2
      * - ``func``, FF
-       - +137.9
-       - +1.3
+       - +136.8
+       - +1.6
      * - ``shift``, SS
-       - +3,590.2
-       - +8.3
+       - +3,659.0
+       - +15.2
      * - ``shift``, FF
-       - +4,483.3
-       - -0.7 (4 endpoints)
+       - +4,517.3
+       - +1.8
 
 * The east lanes' clock branches don't track the west ones across corners.
-  Lanes 3 and 7 are reached first at SS (422.1 and 421.5 ps against 423.4
-  to 427.8 ps for the others) and last at FF (250.3 and 249.8 ps against
-  247.5 to 249.5 ps, flat clock report of run 17). Their bank inputs
-  therefore lose setup at SS and hold at FF together, and moving one lane
-  clock can't fix both. In a trial, a hand-built tree with matched lane
-  branches kept the four lanes of each half within 1 ps of each other,
-  but the east half still arrived 4.5 ps late at SS and 3 ps late at FF,
-  and its flat timing missed by more than the flow's tree. It was not
-  taken into the flow (runs/16, section Matched lane branches).
+  At SS the two halves overlap (east lanes 2, 3, 6 and 7 at 420.8 to 426.0
+  ps, west lanes at 422.5 to 426.5 ps), while at FF the east lanes come
+  after the west ones (247.0 to 248.9 ps against 245.6 to 247.1 ps, flat
+  clock report of run 17). Lane 2, reached first at SS, misses setup
+  there, and lanes 3, 6 and 7, reached last at FF, keep the least bank
+  input hold (1.6 to 1.9 ps in flat timing). In a trial, a hand-built tree
+  with matched lane branches kept the four lanes of each half within 1 ps
+  of each other, but the east half still arrived 4.5 ps late at SS and 3
+  ps late at FF, and its flat timing missed by more than the flow's tree.
+  It was not taken into the flow (runs/16, section Matched lane branches).
 * The bank-port windows were balanced on this placement. A rebuild that
   moves the top's placement can leave hold misses at the bank inputs at
   FF that the ECO rounds do not see, as one such rebuild did by 7.2 ps
@@ -683,10 +682,9 @@ Known limits
 * The SRAM has a typical view and no layout, so the top's SS and FF
   timing through it, its power and its IR drop are estimates, and the
   merged GDS holds an empty SRAM cell.
-* The ``clk_div2`` offset at the lane pins is larger at SS and smaller at
-  FF in this top than the lane's constraints assume, and only the flat
-  clock report times the lanes' crossings with the real one (section
-  Clocks).
+* The ``clk_div2`` offset at the lane pins is up to 37 ps larger at SS in
+  this top than the lane's constraints assume, and only the flat clock
+  report times the lanes' crossings with the real one (section Clocks).
 * Sustained 256-byte writes take 8.98 ``clk_div4`` cycles a write against
   the limit of 9.0 (lane sign-off of run 17), so the workload has little
   room.
