@@ -528,7 +528,7 @@ of the lane's own run at its M6 pins.
        @@TOP:sram_liberty_power_mw@@ mW from the SRAM's typical Liberty
        view and 3 mW each from the top's sign-off configuration
    * - top's own cells
-     - 59,574
+     - 57,760
      - @@TOP:own_power_mw@@ mW (clock tree @@TOP:own_clock_power_mw@@,
        registers @@TOP:own_register_power_mw@@, logic
        @@TOP:own_logic_power_mw@@)
