@@ -11,11 +11,12 @@ interface*. These notes give what the chip must supply, the rules it must
 keep, and the figures of the block as built.
 
 Every measured figure here comes from run 17 (*Release run*), which built
-both levels from a clean checkout and signed them off. The figures are
-taken from its final layouts, from the sign-off of each level, or from the
-project's checks on those layouts, and each names its source. The lane
-passed its sign-off, and the top's whole sign-off ended in
-@@TOP:verdict@@ (section Known limits).
+both levels from a clean checkout and ran the sign-off of each. The
+figures are taken from its final layouts, from the sign-off of each level,
+or from the project's checks on those layouts, and each names its source.
+The lane passed its sign-off. The top's whole sign-off ended in SIGNOFF
+FAIL on the record of its figures alone, with two items open that the
+command can't judge on this floorplan (section Known limits).
 
 Views
 -----
@@ -71,7 +72,7 @@ a ``MANIFEST``.
      - worst slack and inter-clock skew of each clock crossing
 
 The kit has one set of extraction rules, so the SPEF files of a level
-carry the same parasitics at every corner (@@TOP:wire_capacitance_pf@@ pF
+carry the same parasitics at every corner (199.4 pF
 of wire at the top, top sign-off of run 17). The lane's SDC adds a source
 latency and inter-clock uncertainties that time its crossings as the top
 clocks it, and its Liberty views are written without them.
@@ -521,20 +522,20 @@ of the lane's own run at its M6 pins.
    * - ``bde_lane``
      - 8
      - 15.23 mW a lane in the lane's sign-off (121.8 mW for eight), and
-       @@TOP:lane_power_mw@@ mW a lane as the top's analysis takes it
+       15.23 mW a lane as the top's analysis takes it
    * - ``fakeram_256x128``
      - 6
-     - @@TOP:sram_power_mw@@ mW in all (estimate),
-       @@TOP:sram_liberty_power_mw@@ mW from the SRAM's typical Liberty
+     - 27.4 mW in all (estimate),
+       9.4 mW from the SRAM's typical Liberty
        view and 3 mW each from the top's sign-off configuration
    * - top's own cells
      - 57,760
-     - @@TOP:own_power_mw@@ mW (clock tree @@TOP:own_clock_power_mw@@,
-       registers @@TOP:own_register_power_mw@@, logic
-       @@TOP:own_logic_power_mw@@)
+     - 10.9 mW (clock tree 3.2,
+       registers 4.2, logic
+       3.5)
    * - block
      -
-     - @@TOP:power_mw@@ mW (estimate)
+     - 160.1 mW (estimate)
 
 .. list-table:: Static IR drop, sign-off of both levels in run 17
    :header-rows: 1
@@ -546,11 +547,11 @@ of the lane's own run at its M6 pins.
      - 0.78% on VSS (5.46 mV), 0.65% on VDD (4.57 mV)
      - 1%
    * - top, from the M9 pins to the lane and SRAM pins (estimate)
-     - @@TOP:ir_drop_vss@@ on VSS, @@TOP:ir_drop_vdd@@ on VDD
+     - 1.13% (7.93 mV, at ``u_lane6``) on VSS, 1.11% (7.77 mV, at ``u_lane1``) on VDD
      - 2%
 
-Together the two levels take at most @@TOP:ir_sum_pct@@% of the 3% budget
-(0.78% in the lane and @@TOP:ir_drop_pct@@% in the top).
+Together the two levels take at most 1.91% of the 3% budget
+(0.78% in the lane and 1.13% in the top).
 
 Scan
 ----
@@ -621,7 +622,12 @@ constraints, and capture is not signed off.
 Known limits
 ------------
 
-* The top's whole sign-off of run 17 ended in @@TOP:verdict@@. Two of its
+* The top's whole sign-off of run 17 ended in SIGNOFF FAIL with 26 checks
+  passed. The failing check compares the run's power and wire length with
+  the figures recorded on the run-12 layouts (160.1 against 151.2 mW, and
+  1.208 against 1.162 m of wire, each over its 2% bound), so it fails on
+  an old record rather than on the design, and the figures are recorded
+  anew after the run (run 17, section Record). Two of its
   items can't be judged on this floorplan: parasitics and the electrical
   check's port buffers on the 7,688 bank nets and ports. These have no
   wire and no top cell by design, because each top bank port lies on the
@@ -637,8 +643,9 @@ Known limits
   trial build of runs/16, which the release flow repeats but for the place
   of the divider's clock inverter, the port registers sat 16 to 19 ps from
   the mean at SS, TT and FF, and the phase flags about 400 ps ahead of the
-  budgets' reference at SS. Sign-off's clocks check of run 17 gives
-  @@TOP:clocks@@. ``host_phase`` and ``stg_phase`` leave from the early
+  budgets' reference at SS. Sign-off's clocks check of run 17 passes all
+  28 items, with the port registers 17.0, 16.0 and 15.5 ps from the mean
+  at SS, TT and FF. ``host_phase`` and ``stg_phase`` leave from the early
   phase flags, and the flow's hold chains on them make up the difference.
 * Flat timing across both levels misses setup at the bank inputs by up to
   1.5 ps in mode ``func`` at SS (``make flat-timing`` on the final layouts
