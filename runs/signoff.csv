@@ -8,11 +8,11 @@ bde,exceptions,17
 bde,hold_slack_ns,0.00103
 bde,max_delays_ns,19.0625
 bde,period_ns,0.9375
-bde,power_mw,151.183
+bde,power_mw,160.101
 bde,setup_slack_ns,0.00291
 bde,synth_cells,32578
 bde,timed_endpoints,55700
-bde,wire_length_um,1.16219e+06
+bde,wire_length_um,1.20797e+06
 bde_lane,bench_div4_cycles_per_write,8.98
 bde_lane,cell_area_um2,5075.76
 bde_lane,core_area_um2,7318.31
