@@ -146,6 +146,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - not read
+   * - `Release run <17_release_run.rst>`_
+     - bde_lane, bde
+     - GDS, ``make signoff`` and ``make views`` from a clean clone of ``dac9924``: lane SIGNOFF PASS, top SIGNOFF FAIL on the record of its figures only (parasitics and electrical open on 'tool:' rows)
+     - lane +38.9, top +7.3; flat -1.5 (func SS)
+     - 0
+     - lane +4.8, top +6.2 (func, FF); flat +1.6 (func, FF)
+     - 0
+     - 0
+     - 5,075.8 / 7,377.4
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,

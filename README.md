@@ -18,43 +18,45 @@ review table (`doc/design_review.rst`) and the integration notes
 
 ## Status
 
-The layouts of this README are those that the flow has built since
-commit `1b8320d`, which added the lane's bank pads. Rows that name run 12
-come from the layouts before it.
+Release 1.0 is built from commit `dac9924`. Its release run (`runs/17`)
+ran `make signoff` and then `make views` in a clean clone of that commit,
+with an empty build folder and eight threads. Every figure below comes
+from that run unless a row names another. The commits after `dac9924`
+change documents and run records only.
 
-The lane (`bde_lane`) is **signed off**: its whole sign-off run on the
-current layout ends in SIGNOFF PASS with 27 checks (`runs/15`). The top (`bde`) is **not signed off**. Its open items stand in
-`signoff/pending` with their figures, and the table below gives each
-target and the run that measured it.
-
-The current flow adds a stage to the lane that pads the bank inputs whose
-hold windows the flat view across both levels finds narrow, and the top is
-rebuilt on the padded lane (`runs/15`). On these layouts the project's flat
-timing (`make flat-timing`) passes in both modes at SS and FF, and
-sign-off's slack check of the top passes 48 of 48 items. The top's last
-whole sign-off run was made on the layouts before the pads (run 12, commit
-`a0a6450`). It judged every check and ended in SIGNOFF OPEN with 26 checks
-passed, slack, sdc, exceptions and constrained among them, on one fault of
-the design and two items that the command can't judge:
-
-* clocks fails its port-register rule for `clk_core` at SS, TT and FF. The
-  divider's nine flops sit at the root of the clock, which its gate
-  enables need, and they pull the mean of the top's `clk_core` registers
-  to 528 ps at SS. Listed as clocked apart, they leave the port registers,
-  but `host_up`, `stg_up` and the `sched_start` register still sit 84.6 ps
-  from that mean against 46.9 ps. The fix is an RTL change that keeps only
-  the two enable flops at the root (`runs/15`).
-
-Each of the other two rows in `signoff/pending` starts with 'tool:', and a
-check of our own stands in:
+The lane (`bde_lane`) is **signed off**: its whole sign-off run ends in
+SIGNOFF PASS with 27 checks. The top (`bde`) is **not signed off**. Its
+whole sign-off run ends in SIGNOFF FAIL with 26 checks passed. The one
+failure is the record check: the power and wire length recorded in
+`runs/signoff.csv` came from the run-12 layouts, and the release layouts
+moved them by 5.9% and 3.9%. Nothing in the design fails there. Both
+figures were recorded anew from a partial run on the same layouts, which
+no whole run has compared yet (`runs/17`). The two items left open are
+rows of `signoff/pending` that start with 'tool:', and a check of our own
+stands in for each:
 
 * parasitics and electrical's port buffers, on the 7,688 bank ports. The
   floorplan puts every lane bank pin on the die edge, and each top bank
   port lies on the lane pin it is wired to, so those nets have no wire and
   no top cell. The lane buffers and registers each bank pin itself, which
   the lane's own sign-off passes. `make top-floorplan-check` holds every
-  bank port to its one lane pin with no wire between them. Both rows were
-  tried again under sign-off 1.6d and still fail in the same way.
+  bank port to its one lane pin with no wire between them. Both rows fail
+  in the same way in this run as under earlier versions of the command.
+
+The clocks rule that the divider's nine root flops broke in the last
+whole run (`runs/15`) now passes. Only the divider's two phase flags and
+two gate-enable flops are clocked apart, on a branch of their own behind
+the divider's gates, and the clocks check passes all 28 items, with the
+top's `clk_core` port registers at most 17.0 ps from their clock's mean
+against 46.9 ps (`runs/16`, `runs/17`).
+
+The project's flat timing across both levels misses by 1.5 ps. In mode
+`func` at SS, three `return_data` inputs of lane 2 miss setup, and every
+other case passes (`runs/16`, `runs/17`). The bank windows of the lanes
+are a few ps wide across SS and FF, and the lane clock branches of the
+east half don't track those of the west half across corners, so each
+rebuild of the top moves the margins by a few ps. A hand-built tree with
+matched branches was tried and not taken (`runs/16`).
 
 ### RTL freeze
 
@@ -73,30 +75,30 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +38.9 ps; top +6.1 ps (run 12, whole run: +2.9 ps) | lane whole sign-off, top `--only slack`, `runs/15` |
-| Hold at SS and FF | no negative slack | lane +4.8 ps (FF); top +12.2 / +9.8 / +7.5 ps at SS / TT / FF (run 12, whole run: +6.1 / +4.3 / +1.0 ps) | same |
-| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 75.8 ps (clk_core, SS) | `make clock-report`, `runs/15` |
-| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | 97.5 ps (top clk_div2 to clk_core, SS) | `make clock-report`, `runs/15` |
-| Bank-port registers against the clk_core mean | within 30 ps | 8.3 ps (SS), 5.2 (TT), 5.7 (FF) | `make clock-report`, `runs/15` |
-| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 48.6 ps flat (an SRAM clock pin); 27.6 ps in the top's sign-off (run 12) | `make clock-report`, `runs/15`; top sign-off, `runs/13` |
-| Registers on port paths against their clock's mean | within 5% of the period at SS, TT and FF | lane pass; top pass but for `clk_core`, whose port registers sit 84.6 ps (SS) from a mean that the divider's root flops pull down (run 12) | both sign-offs, `runs/15` |
-| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 597.7 ps clk_core, 694.3 ps clk_div2, 681.8 ps clk_div4 | `make clock-report`, `runs/15` |
-| Flat timing across both levels, both modes, SS and FF | no negative slack | pass: `func` setup +0.3 ps, hold +9.2 ps (SS) and +1.5 ps (FF); `shift` hold +17.4 and +2.3 ps; inside the lanes setup +16.6 ps, hold +4.8 ps | `make flat-timing`, `runs/15` |
-| SLVT share of instances over the engine | at most 32% | 19.88% of 328,847 | `make slvt-share`, `runs/15` |
-| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 (16 of its own, 8 in each lane) | `make scan-shift four-state`, `runs/15` |
-| Top outline, channels | 2:1, at most 12 um | 511.248 x 255.624 um, 11.988 um | `make top-floorplan-check`, `runs/15` |
-| Top constraints on the final layout, both modes | no SDC warning, no check_setup finding, no unconstrained endpoint | pass; the only unconstrained endpoints are 23 unloaded inputs and, in `func`, 80 SI pins behind the scan inputs | `make top-constraints-check`, `runs/15` |
-| Lane outline, utilization | 3:2, 58% at the floorplan | 106.812 x 72.090 um; 57.8% at the floorplan, 69.5% routed | lane sign-off, `runs/02` |
+| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +38.9 ps; top +7.3 ps | both whole sign-offs, `runs/17` |
+| Hold at SS and FF | no negative slack | lane +4.8 ps (FF); top +7.5 / +7.4 / +6.2 ps at SS / TT / FF | same |
+| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 75.7 ps (clk_core, SS) | `make clock-report`, `runs/17` |
+| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | 89.2 ps (top clk_div2 to clk_core, SS) | `make clock-report`, `runs/17` |
+| Bank-port registers against the clk_core mean | within 30 ps | 8.1 ps (SS), 5.2 (TT), 6.0 (FF) | `make clock-report`, `runs/17` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 48.6 ps flat (an SRAM clock pin); 25.4 ps in the top's sign-off | `make clock-report`, top sign-off, `runs/17` |
+| Registers on port paths against their clock's mean | within 5% of the period at SS, TT and FF | lane pass; top pass, `clk_core` 17.0 / 16.0 / 15.5 ps at SS / TT / FF | both sign-offs, `runs/16`, `runs/17` |
+| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 609.9 ps clk_core, 693.4 ps clk_div2, 688.2 ps clk_div4 | `make clock-report`, `runs/17` |
+| Flat timing across both levels, both modes, SS and FF | no negative slack | **miss**: `func` setup -1.5 ps at SS (3 inputs of lane 2), hold +7.2 ps (SS) and +1.6 ps (FF); `shift` hold +15.2 and +1.8 ps; inside the lanes setup +29.6 ps, hold +4.8 ps | `make flat-timing`, `runs/17` |
+| SLVT share of instances over the engine | at most 32% | 20.32% of 329,400 | `make slvt-share`, `runs/17` |
+| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 (16 of its own, 8 in each lane) | `make scan-shift four-state`, `runs/17` |
+| Top outline, channels | 2:1, at most 12 um | 511.248 x 255.624 um, 11.988 um | `make top-floorplan-check`, `runs/17` |
+| Top constraints on the final layout, both modes | no SDC warning, no check_setup finding, no unconstrained endpoint | pass in both modes | `make top-constraints-check`, `runs/17` |
+| Lane outline, utilization | 3:2, 58% at the floorplan | 106.812 x 72.090 um; 57.8% at the floorplan, 69.8% routed | lane sign-off, `runs/02`, `runs/17` |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | both sign-offs |
-| Static IR drop | 1% lane, 2% top | lane 0.78%; top 1.02% on VDD, 1.05% on VSS (run 12; estimates, as the SRAM has a typical view only) | both sign-offs, `runs/13`, `runs/15` |
-| Power | 3 mW a SRAM | lane 15.23 mW; top 151.2 mW with each lane at 14.05 mW (run 12; estimate, as above) | both sign-offs, `runs/13`, `runs/15` |
-| DRC, LVS | no class of error beyond a stock block's | lane and top clean | both sign-offs |
-| Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 | bench, `runs/04` |
+| Static IR drop | 1% lane, 2% top | lane 0.78%; top 1.13% on VSS, 1.11% on VDD (estimate, as the SRAM has a typical view only) | both sign-offs, `runs/17` |
+| Power | 3 mW a SRAM | lane 15.23 mW; top 160.1 mW with each lane at 15.23 mW (estimate, as above) | both sign-offs, `runs/17` |
+| DRC, LVS | no class of error beyond a stock block's | lane and top clean | both sign-offs, `runs/17` |
+| Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 | bench, `runs/04`, `runs/17` |
 | Lane size | 24,000 instances (ceiling 48,000) | 24,204 cells from synthesis | lane sign-off |
-| Top's own logic | 17,000 planned, ceiling 34,000 | 32,578 cells from synthesis | top sign-off, `runs/12` |
-| Whole engine | about 209,000 instances | 226,115 logic cells from synthesis, the lane counted eight times | top sign-off (levels), `runs/12` |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.5% and 99.2%; toggles 91.1% | both sign-offs, `runs/10` |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 and 20 with its port testbench (27 and 18 by the top's testbench alone, which binds at a release); top 30 and 20; lane 5 and 19 proved equivalent | both levels `--only bench,coverage,mutants`, `runs/10` |
+| Top's own logic | 17,000 planned, ceiling 34,000 | 32,570 cells from synthesis | top sign-off, `runs/17` |
+| Whole engine | about 209,000 instances | 226,107 logic cells from synthesis, the lane counted eight times | top sign-off (levels), `runs/17` |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.5% and 99.2%; toggles 91.1% (`runs/10`) | both sign-offs, `runs/17` |
+| Mutants | 26 of 30, 14 of 20 control | lane 28 and 20 with its port testbench (27 and 18 by the top's testbench alone, which binds at a release); top 30 and 20; lane 5 and 19 proved equivalent | both sign-offs, `runs/10`, `runs/17` |
 
 Flat timing is the project's own view across the hierarchy. Its port
 budgets count from the register nearest the mean clock arrival, which lies
@@ -107,7 +109,10 @@ with a lane register as reference and passed with the top's (`make
 flat-reference-sweep`). The lane's bank pad stage now widens the narrow
 windows from a pad list that `make bank-pads` writes from the flat
 slacks. The margins are thin, and a rebuild that moves the top moves them
-by a few ps (`runs/14`, `runs/15`).
+by a few ps (`runs/14`, `runs/15`, `runs/16`). The bank pad list was
+written from a trial build of `runs/15`, and on the release layouts the
+generator finds no pad or step that fits six endpoints, so the list was
+left as it is.
 
 Known weaknesses, each with its test or run: a write held across a divided
 reset in the gearbox skid behaves as the interface document says but the
@@ -115,10 +120,21 @@ plan does not spell out; the workload bound (8.98 against 9.0 cycles) and
 the 50-cycle reply bound leave little room; the lane depth and lane
 service checks that catch mutants lane 91 and top 6 and 14 compare exact
 counts and reply times, which must move with the design (`runs/10`); the
-integration notes, the crossing report and the figures of the hand-off
-views describe the run-12 layouts, not yet the padded ones; the bank pad
-list comes from a trial build and must be written again whenever the
-layouts move (`runs/15`).
+east lanes' clock branches do not track the west ones across corners
+(`runs/16`).
+
+## Release 1.0
+
+Release 1.0 is commit `dac9924`, with the documents and run records of
+the commits after it. It hands over the views that `make views` writes
+to `build/views` (listed below and in the integration notes): the top's
+GDS with the lanes and the kit's cells, the lane's GDS, LEF abstract and
+Liberty models at SS, TT and FF, the final netlists of both levels with
+and without supply pins, SPEF of both levels at each corner, the SDC of
+both modes of both levels, and the crossing report. The lane is signed
+off. The top is not: its whole sign-off run ends in SIGNOFF FAIL on the
+record of its figures, with the two 'tool:' rows above open, and the project's flat timing misses by 1.5 ps. The
+release is tagged `v1.0`.
 
 ## Building and testing
 
