@@ -55,14 +55,14 @@ def main():
     parser.add_argument("--pads", required=True, help="pad list, read and rewritten")
     parser.add_argument("--setup", nargs="+", required=True, help="bank slacks whose setup counts")
     parser.add_argument("--hold", nargs="+", required=True, help="bank slacks whose hold counts")
-    parser.add_argument("--target", type=float, default=0.5, help="hold to reach, ps")
-    parser.add_argument("--setup-floor", type=float, default=1.0, help="setup to keep, ps")
+    parser.add_argument("--target", type=float, default=3.0, help="hold to reach, ps")
+    parser.add_argument("--setup-floor", type=float, default=2.0, help="setup to keep, ps")
     parser.add_argument("--pad-hold", type=float, default=8.5, help="hold a pad adds at FF, ps")
     parser.add_argument("--pad-setup", type=float, default=19.5, help="setup a pad takes at SS, ps")
-    parser.add_argument("--pad-hold-most", type=float, default=15.0, help="most hold a pad was seen to add at FF, ps")
+    parser.add_argument("--pad-hold-most", type=float, default=12.5, help="most hold a pad was seen to add at FF, ps")
     parser.add_argument("--step-hold", type=float, default=1.3, help="hold a step adds at FF, ps")
     parser.add_argument("--step-setup", type=float, default=5.0, help="setup a step takes at SS, ps")
-    parser.add_argument("--max-steps", type=int, default=3, help="steps an endpoint may take")
+    parser.add_argument("--max-steps", type=int, default=4, help="steps an endpoint may take")
     parser.add_argument("--source", required=True, help="what the slacks came from, for the header")
     args = parser.parse_args()
 
@@ -106,11 +106,19 @@ def main():
                     slower += math.ceil((args.target - left) / args.step_hold)
                     setup_left -= math.ceil((args.target - left) / args.step_hold) * args.step_setup
                 if slower > args.max_steps or setup_left < args.setup_floor:
+                    if setup[pin] >= 0:
+                        # An endpoint that meets setup short of the floor,
+                        # with no window for a change, keeps what it has.
+                        tight += 1
+                        continue
                     conflicts.append(f"{pin}: hold {hold[pin]:.1f} ps, setup {setup[pin]:.1f} ps, {count + 1} pads")
                     continue
             else:
                 fewer = min(slower, math.ceil((args.setup_floor - setup[pin]) / args.step_setup))
                 if hold[pin] - fewer * args.step_hold < args.target:
+                    if setup[pin] >= 0:
+                        tight += 1
+                        continue
                     conflicts.append(f"{pin}: hold {hold[pin]:.1f} ps, setup {setup[pin]:.1f} ps, {slower} steps")
                     continue
                 slower -= fewer
@@ -131,7 +139,7 @@ def main():
     path.write_text("\n".join(lines) + "\n")
     print(f"bank pads: {len(pads)} pins, {sum(p[0] for p in pads.values())} pads and "
           f"{sum(p[1] for p in pads.values())} steps ({added} pins more, {removed} pins less); "
-          f"{tight} pins meet hold with no room for a pad")
+          f"{tight} pins meet hold or setup with no room for a change")
     for conflict in conflicts:
         print(f"bank pads: no window for {conflict}")
     if conflicts:
