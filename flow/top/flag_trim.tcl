@@ -7,6 +7,12 @@
 # first, while setup misses and the removal leaves 5 ps of hold at SS and
 # at FF (an SLVT buffer's delay at FF taken as its SS delay over 1.6).
 
+# The SDC is read again once the round's parasitics are in, so that the
+# flags' budgets count from the register that sign-off takes as the
+# reference, the one at the mean arrival on extracted wires. Read before
+# them, it put stg_phase 32 ps short of the final report's setup.
+read_sdc $::env(SDC_FUNC)
+
 proc port_slack {port side corner} {
   set paths [find_timing_paths -to [get_ports $port] -path_delay $side -corner $corner]
   if {![llength $paths]} { error "no $side path to $port at $corner" }

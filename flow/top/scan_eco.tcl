@@ -1,6 +1,6 @@
 # bde scan chain ends, mode shift at SS and FF
 
-set start bank_eco2
+set start flag_eco2
 set mode shift
 set stage scan_eco
 set edits [file dirname [info script]]/scan_tail.tcl

@@ -96,11 +96,15 @@ top_open_extract = $(call open_extract,$(TOP_BUILD)/$(1).def,$(TOP_BUILD)/$(1).o
 $(eval $(call top_after_place,bank_eco,flag_eco,$$(call top_open_extract,flag_eco) && export CORNERS="SS FF" &&,bank_eco))
 TOP_bank_eco2_EXTRA = $(TOP_bank_eco_EXTRA)
 $(eval $(call top_after_place,bank_eco2,bank_eco,$$(call top_open_extract,bank_eco) && export CORNERS="SS FF" &&,bank_eco2))
+# The bank rounds move the port budgets' reference, so the flag outputs'
+# hold chains are trimmed again on their result.
+TOP_flag_eco2_EXTRA = $(TOP_flag_eco_EXTRA) flow/extract.tcl flow/via_resistance.tcl
+$(eval $(call top_after_place,flag_eco2,bank_eco2,$$(call top_open_extract,bank_eco2) && export CORNERS="SS FF" &&,flag_eco2))
 
 # fill, checks, final database, DEF, netlist, and the parasitics of the DEF
 TOP_final_EXTRA = flow/extract.tcl flow/via_resistance.tcl
 TOP_scan_eco_EXTRA = flow/top/eco_round.tcl flow/top/scan_tail.tcl
-$(eval $(call top_after_place,scan_eco,bank_eco2,export CORNERS="SS FF" &&,scan_eco))
+$(eval $(call top_after_place,scan_eco,flag_eco2,export CORNERS="SS FF" &&,scan_eco))
 $(eval $(call top_after_place,final,scan_eco,,final,&& $$(call top_open_extract,final) && mv $(TOP_BUILD)/final.open.spef $(TOP_BUILD)/final.spef))
 
 # Timing of both modes at SS, TT and FF, with the clock figures of mode
