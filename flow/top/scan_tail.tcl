@@ -14,17 +14,70 @@ proc net_driver_inst {net} {
   if {$driver eq "NULL"} { error "[$net getName] has no driver" }
   $driver getInst
 }
-# The flop that drives a net, through buffers; with the input pin by which
-# the path left the flop's output net.
+# Loads of a net: input pins and ports
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+# The flop that drives a net, through buffers; with the input pin where the
+# path's own buffers begin. Repair may share a buffer between the scan path
+# and the flop's functional loads (one build fed a synchronizer's second
+# stage through the buffer ahead of scan_out[65]), so the entry is the
+# input of the buffer nearest the flop from which every net on to the
+# start has one load only. Moving that pin moves no functional load.
 proc flop_behind {net} {
   set entry ""
+  set own 1
   while {1} {
     set inst [net_driver_inst $net]
     if {[is_flop $inst]} { return [list $inst $entry] }
     set input [$inst findITerm A]
     if {$input eq "NULL"} { error "[$inst getName] on a scan path is neither a flop nor a buffer" }
-    set entry $input
+    if {$own && [sink_count $net] == 1} {
+      set entry $input
+    } else {
+      set own 0
+    }
     set net [$input getNet]
+  }
+}
+
+# The net on every input pin of the top's cells, to show after the moves
+# that only scan inputs and the scan outputs' buffers changed
+proc input_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      dict set nets "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+  }
+  return $nets
+}
+set nets_before [input_nets]
+set allowed {}
+# The scan output's buffers from the entry on must feed nothing else, or
+# moving the entry moves functional loads with it.
+proc check_scan_only {entry port} {
+  set inst [$entry getInst]
+  while {1} {
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "" || $net eq "NULL"} { error "scan tail: [$inst getName] drives no net" }
+    if {[sink_count $net] != 1} {
+      error "scan tail: [$net getName] on the way to $port has [sink_count $net] loads, so the scan path shares it"
+    }
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set inst [$iterm getInst] }
+    }
   }
 }
 
@@ -55,13 +108,17 @@ foreach bterm [$block getBTerms] {
   set mover_si [$mover findITerm SI]
   $mover_si disconnect
   $mover_si connect [[$last findITerm QN] getNet]
+  check_scan_only $out_entry [$bterm getName]
+  lappend allowed "[[$out_entry getInst] getName]/[[$out_entry getMTerm] getName]"
+  set out_old [$out_entry getNet]
   $out_entry disconnect
   $out_entry connect [[$mover findITerm QN] getNet]
   puts "scan chain $chain: [$mover getName] moved behind [$last getName]"
   incr moved
   lappend movers $mover
-  # The three nets that gained a scan input are routed again.
-  foreach net [list $mover_in [[$last findITerm QN] getNet] [[$mover findITerm QN] getNet]] {
+  # The three nets that gained a scan input, and the one that lost the
+  # scan output's buffer, are routed again.
+  foreach net [lsort -unique [list $mover_in [[$last findITerm QN] getNet] [[$mover findITerm QN] getNet] $out_old]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -79,6 +136,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "scan tail: $moved chains changed"
+set nets_after [input_nets]
+set changed_inputs {}
+dict for {pin net} $nets_before {
+  if {[string match */SI $pin] || $pin in $allowed || ![dict exists $nets_after $pin]} continue
+  if {[dict get $nets_after $pin] ne $net} { lappend changed_inputs "$pin ($net to [dict get $nets_after $pin])" }
+}
+if {[llength $changed_inputs]} {
+  error "scan tail: [llength $changed_inputs] functional inputs changed: [lrange $changed_inputs 0 4]"
+}
 
 # Hold in mode shift on the new scan connections
 # The follower keeps the mover's scan input with its hold buffers, and the
