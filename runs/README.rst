@@ -155,6 +155,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,075.8 / 7,377.4
+   * - `Flat timing closed <18_flat_closure.rst>`_
+     - bde_lane, bde
+     - GDS of both levels, lane rebuilt from its pad stage (SIGNOFF PASS), top rebuilt from synthesis, flat timing and the project's checks, lane branch trial (not taken)
+     - lane +38.6, top +8.3 (flow's report); flat +0.5 (func SS)
+     - 0
+     - lane +4.8, top +7.7 (func, FF); flat +1.8 (func, FF), +0.8 (shift, FF)
+     - 0
+     - 0
+     - 5,075.3 / 7,529.2
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
