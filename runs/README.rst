@@ -164,6 +164,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,075.3 / 7,529.2
+   * - `Release run 1.1 <19_release_run.rst>`_
+     - bde_lane, bde
+     - GDS, ``make signoff`` and ``make views`` from a clean clone of ``acb7ace``: lane SIGNOFF PASS, top SIGNOFF OPEN on the two 'tool:' rows only, every project check passing
+     - lane +38.6, top +8.3; flat +0.5 (func SS)
+     - 0
+     - lane +4.8, top +8.0 / +7.8 / +8.3 (func, SS / TT / FF); flat +1.8 (func, FF), +0.8 (shift, FF)
+     - 0
+     - 0
+     - 5,075.3 / 7,529.2
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
