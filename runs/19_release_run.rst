@@ -106,6 +106,15 @@ The last step of ``make signoff`` ran them all, and each passed:
    * - ``make top-constraints-check``
      - pass in both modes
 
+Views
+-----
+
+``make views`` in the same clone wrote 37 files with a manifest. The GDS
+check of both levels, the netlists with supply pins against the final
+netlists (674,311 and 410,809 names) and the resolved SDC all pass, and
+the crossing report (``doc/crossings.rst``, committed as generated) has
+every crossing passing.
+
 Other runs of these layouts
 ---------------------------
 
