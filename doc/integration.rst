@@ -10,13 +10,14 @@ formats, registers and reset outcomes are specified in *Ratline-BDE
 interface*. These notes give what the chip must supply, the rules it must
 keep, and the figures of the block as built.
 
-Every measured figure here comes from run 17 (*Release run*), which built
-both levels from a clean checkout and ran the sign-off of each. The
-figures are taken from its final layouts, from the sign-off of each level,
-or from the project's checks on those layouts, and each names its source.
-The lane passed its sign-off. The top's whole sign-off ended in SIGNOFF
-FAIL on the record of its figures alone, with two items open that the
-command can't judge on this floorplan (section Known limits).
+Every measured figure here comes from the layouts of release 1.1. Run 19
+(*Release run 1.1*) built both levels from a clean checkout and ran the
+sign-off of each, and run 20 (*Rebuild and the 'tool:' rows again*) built
+them again from the same commit and ran the project's checks and part of
+the top's sign-off on them. Each figure names its run and its source. The
+lane passed its sign-off. The top's whole sign-off ended in SIGNOFF OPEN,
+with every check of the design passed and two items open that the command
+can't judge on this floorplan (section Known limits).
 
 Views
 -----
@@ -72,8 +73,8 @@ a ``MANIFEST``.
      - worst slack and inter-clock skew of each clock crossing
 
 The kit has one set of extraction rules, so the SPEF files of a level
-carry the same parasitics at every corner (199.4 pF
-of wire at the top, top sign-off of run 17). The lane's SDC adds a source
+carry the same parasitics at every corner (190.8 pF
+of wire at the top, top sign-off of run 19). The lane's SDC adds a source
 latency and inter-clock uncertainties that time its crossings as the top
 clocks it, and its Liberty views are written without them.
 
@@ -100,7 +101,7 @@ four on the south edge, each with its bank ports on the block's outer
 edge, so each cluster must be placed against its own lane. Bank *b*
 belongs to lane *b*/4.
 
-.. list-table:: Lanes in the final top of run 17 (lower-left corner of the outline)
+.. list-table:: Lanes in the final top of run 20 (lower-left corner of the outline)
    :header-rows: 1
 
    * - Lane
@@ -125,7 +126,7 @@ on the same layer and with the same shape, and the two meet without a
 wire. The top therefore has no cell and no wire on the 7,688 bank nets,
 and the lane's own buffer and register stand behind each of them.
 
-.. list-table:: Pins of the top, final DEF of run 17
+.. list-table:: Pins of the top, final DEF of run 20
    :header-rows: 1
 
    * - Pins
@@ -146,12 +147,12 @@ and the lane's own buffer and register stand behind each of them.
      - M9 straps, M8 stubs
 
 The clock ports sit near the middle of the west edge, both on M4,
-``clk_core`` at y = 129.660 um and ``clk_fab`` at y = 122.364 um. The flow
-places the pins of the west and east edges, so a rebuild can move them.
+``clk_core`` at y = 128.700 um and ``clk_fab`` at y = 122.076 um (run 20).
+The flow places the pins of the west and east edges, so a rebuild can move them.
 The block routes signals on M2 to M7, and its supply mesh is on M8 and
 M9.
 
-.. list-table:: Pins of the lane, lane LEF of run 17 (edges as placed in R0)
+.. list-table:: Pins of the lane, lane LEF of run 20 (edges as placed in R0)
    :header-rows: 1
 
    * - Pins
@@ -185,10 +186,10 @@ corner, with each mean within 5%. These values match the clusters, so the
 chip's tree must reach the block's ``clk_core`` pin at the same time as it
 reaches the clusters' clock roots. The bank-port budgets below assume
 this. The flat clock report (``make clock-report`` on the final layouts of
-run 17) measures the means over all registers of each clock, lanes
+run 20) measures the means over all registers of each clock, lanes
 included.
 
-.. list-table:: Mean insertion from the block's clock pins, flat, run 17, ps
+.. list-table:: Mean insertion from the block's clock pins, flat, run 20, ps
    :header-rows: 1
 
    * - Clock
@@ -198,31 +199,31 @@ included.
      - FF
    * - ``clk_core``
      - 47,473
-     - 609.9
-     - 443.1
-     - 349.7
+     - 611.4
+     - 447.1
+     - 354.9
    * - ``clk_div2``
      - 11,939
-     - 693.4
-     - 493.4
-     - 381.2
+     - 690.6
+     - 491.1
+     - 379.1
    * - ``clk_div4``
      - 1,450
-     - 688.2
-     - 500.3
-     - 396.7
+     - 692.0
+     - 499.9
+     - 393.9
    * - ``clk_fab`` (from ``clk_fab``)
      - 123
-     - 658.0
-     - 485.1
-     - 390.8
+     - 645.7
+     - 477.4
+     - 385.9
 
-Skew within a domain is at most 75.7 ps (``clk_core`` at SS), and the
-7,688 bank-port registers are within 8.1 ps of the ``clk_core`` mean at
-SS, 5.2 ps at TT and 6.0 ps at FF. The lane clock pins are reached as
+Skew within a domain is at most 75.0 ps (``clk_core`` at SS), and the
+7,688 bank-port registers are within 7.6 ps of the ``clk_core`` mean at
+SS, 5.2 ps at TT and 4.7 ps at FF. The lane clock pins are reached as
 follows.
 
-.. list-table:: Arrival at the lane clock pins, flat clock report of run 17, ps
+.. list-table:: Arrival at the lane clock pins, flat clock report of run 20, ps
    :header-rows: 1
 
    * - Corner
@@ -230,17 +231,17 @@ follows.
      - ``clk_div2``, eight lanes
      - ``clk_div2`` after ``clk_core``
    * - SS
-     - 420.8 to 426.5
-     - 576.9 to 585.9
-     - 151.8 to 159.9
+     - 422.5 to 431.2
+     - 572.0 to 581.3
+     - 143.3 to 158.8
    * - TT
-     - 309.3 to 312.3
-     - 406.7 to 412.6
-     - 94.9 to 102.2
+     - 312.7 to 318.7
+     - 403.9 to 409.4
+     - 85.3 to 96.5
    * - FF
-     - 245.6 to 248.9
-     - 309.6 to 316.6
-     - 62.8 to 69.6
+     - 250.6 to 255.1
+     - 307.2 to 313.3
+     - 52.3 to 62.1
 
 The lane's Liberty model gives the earliest and latest register behind
 each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The
@@ -248,7 +249,7 @@ top aligns each lane pin with the mean latency of the lane's port
 registers instead, which the lane writes beside its Liberty views. The
 table gives both, with the Liberty values at a 20 ps input transition.
 
-.. list-table:: Clock latency inside the lane, lane views of run 17, ps
+.. list-table:: Clock latency inside the lane, lane views of run 20, ps
    :header-rows: 1
 
    * - Corner
@@ -273,11 +274,12 @@ table gives both, with the Liberty values at a 20 ps input transition.
      - 60.4
 
 Note that the lane's SDC assumes ``clk_div2`` reaches its pin 123 ps after
-``clk_core`` at SS and 68 ps at FF. In this top the offset is 152 to 160
-ps at SS and 63 to 70 ps at FF. The lanes' gearbox crossings are closed by
+``clk_core`` at SS and 68 ps at FF. In this top the offset is 143 to 159
+ps at SS and 52 to 62 ps at FF. The lanes' gearbox crossings are closed by
 the flat clock report, which times them with the real offset (worst setup
-slack 29.6 ps, ``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS, and worst
-hold slack 25.0 ps, ``clk_core`` to ``clk_div2`` in ``u_lane2`` at FF). A
+slack 32.2 ps, ``clk_div2`` to ``clk_core`` in ``u_lane6`` at SS, and worst
+hold slack 32.0 ps, ``clk_core`` to ``clk_div2`` in ``u_lane3`` at FF,
+run 20). A
 top that reuses the lane views must check these crossings in the same
 way.
 
@@ -298,40 +300,40 @@ measured from the mean clock arrival at the port registers, with a minimum
 delay of 0 ps for hold. The table gives the slack that the final top
 leaves at each lane's bank pins with these budgets, as the top's sign-off
 times them with the lanes' Liberty models. Note that every input margin
-lies between 6.2 and 12.0 ps, and that the flat timing of both levels,
-which times the lanes' own cells, misses a few of them (section Known
-limits).
+lies between 8.0 and 11.9 ps, and that the flat timing of both levels,
+which times the lanes' own cells, leaves less: 0.5 ps of setup at SS and
+1.8 ps of hold at FF (section Known limits).
 
-.. list-table:: Slack at each lane's bank pins, top sign-off of run 17, ps
+.. list-table:: Slack at each lane's bank pins, top sign-off's slack check of run 20, ps
    :header-rows: 1
 
    * - Lane
      - Inputs: setup SS / hold SS / hold FF
      - Outputs: setup SS / hold SS / hold FF
    * - ``u_lane0``
-     - +10.8 / +8.0 / +8.7
-     - +87.4 / +96.1 / +44.2
+     - +10.5 / +9.6 / +8.6
+     - +89.1 / +94.1 / +44.3
    * - ``u_lane1``
-     - +10.1 / +9.0 / +7.2
-     - +88.5 / +95.4 / +45.6
+     - +10.1 / +10.2 / +9.1
+     - +89.7 / +93.7 / +44.1
    * - ``u_lane2``
-     - +7.3 / +12.0 / +7.6
-     - +91.5 / +92.6 / +45.2
+     - +11.9 / +8.0 / +8.5
+     - +87.6 / +95.5 / +44.2
    * - ``u_lane3``
-     - +8.9 / +10.1 / +6.4
-     - +89.6 / +94.2 / +46.2
+     - +8.3 / +11.5 / +10.1
+     - +91.1 / +91.9 / +42.6
    * - ``u_lane4``
-     - +9.3 / +9.7 / +10.2
-     - +89.2 / +94.6 / +42.9
+     - +11.6 / +8.4 / +8.3
+     - +88.0 / +95.2 / +44.6
    * - ``u_lane5``
-     - +9.0 / +10.2 / +7.8
-     - +89.7 / +94.2 / +45.1
+     - +9.5 / +10.9 / +9.5
+     - +90.4 / +93.0 / +43.7
    * - ``u_lane6``
-     - +11.5 / +7.5 / +6.5
-     - +87.0 / +96.7 / +46.2
+     - +8.7 / +11.4 / +9.2
+     - +91.0 / +92.4 / +43.7
    * - ``u_lane7``
-     - +9.0 / +10.0 / +6.2
-     - +89.5 / +94.3 / +46.4
+     - +8.9 / +10.8 / +9.3
+     - +90.4 / +92.5 / +43.3
 
 A cluster must present no strobe while its lane's ``bank_up`` is low.
 ``bank_up`` is a registered ``clk_core`` output, one bit a lane, and a
@@ -423,9 +425,9 @@ on the chip's side. The phase is taken from the outputs, not counted from
 reset, because the divider restarts at every power-on reset.
 
 The budgets of these ports count from the mean of the divided clocks,
-which reach their registers 78 to 84 ps after the ``clk_core`` mean at SS
-(688.2 ps for ``clk_div4`` and 693.4 ps for ``clk_div2``, against 609.9
-ps, flat clock report of run 17). A chip register on ``clk_core`` that is
+which reach their registers 79 to 81 ps after the ``clk_core`` mean at SS
+(692.0 ps for ``clk_div4`` and 690.6 ps for ``clk_div2``, against 611.4
+ps, flat clock report of run 20). A chip register on ``clk_core`` that is
 clocked with the clusters therefore samples the block's outputs about
 80 ps earlier than the budget assumes, and its launches reach the block
 that much earlier.
@@ -513,7 +515,7 @@ Power is taken on the workload run of the testbench at TT in mode
 ``func``. The top's analysis takes each lane as a macro drawing the power
 of the lane's own run at its M6 pins.
 
-.. list-table:: Power, sign-off of both levels in run 17
+.. list-table:: Power, sign-off of both levels in run 19, and the top's power check in run 20
    :header-rows: 1
 
    * - Load
@@ -521,37 +523,44 @@ of the lane's own run at its M6 pins.
      - Power
    * - ``bde_lane``
      - 8
-     - 15.23 mW a lane in the lane's sign-off (121.8 mW for eight), and
-       15.23 mW a lane as the top's analysis takes it
+     - 15.22 mW a lane in the lane's sign-off (121.8 mW for eight), taken
+       as such by the top's analysis (run 19)
    * - ``fakeram_256x128``
      - 6
      - 27.4 mW in all (estimate),
        9.4 mW from the SRAM's typical Liberty
-       view and 3 mW each from the top's sign-off configuration
+       view and 3 mW each from the top's sign-off configuration (run 20)
    * - top's own cells
-     - 57,760
-     - 10.9 mW (clock tree 3.2,
-       registers 4.2, logic
-       3.5)
+     - 60,097
+     - 10.8 mW (clock tree 3.3,
+       registers 4.1, logic
+       3.4; run 20)
    * - block
      -
-     - 160.1 mW (estimate)
+     - 160.0 mW (estimate, run 19)
 
-.. list-table:: Static IR drop, sign-off of both levels in run 17
+The top's power check of run 20 ran without the lane's sign-off report in
+its build and so gave 38.2 mW, the top's own cells and the SRAMs only. Its
+share of the top's own cells and SRAMs is the one given above.
+
+.. list-table:: Static IR drop, sign-off of both levels in run 19
    :header-rows: 1
 
    * - Level
      - Worst drop
      - Budget
    * - lane, from its M6 pins
-     - 0.78% on VSS (5.46 mV), 0.65% on VDD (4.57 mV)
+     - 0.78%
      - 1%
    * - top, from the M9 pins to the lane and SRAM pins (estimate)
-     - 1.13% (7.93 mV, at ``u_lane6``) on VSS, 1.11% (7.77 mV, at ``u_lane1``) on VDD
+     - 1.31%
      - 2%
 
-Together the two levels take at most 1.91% of the 3% budget
-(0.78% in the lane and 1.13% in the top).
+Together the two levels take at most 2.09% of the 3% budget
+(0.78% in the lane and 1.31% in the top). Run 19 recorded the worst drop
+of each level only. The rail and place of each worst drop were last
+recorded for the release 1.0 layouts (run 17): on ``VSS`` in the lane, and
+at ``u_lane6`` on ``VSS`` in the top.
 
 Scan
 ----
@@ -564,7 +573,7 @@ of lane *k*, and indices 64 to 79 are the top's own. A chain holds at most
 1,000 flops and stays inside one clock tree. The 15 flops of the divider
 and the reset synchronizers are on no chain.
 
-.. list-table:: Chains of the final netlists (run 17)
+.. list-table:: Chains of the final netlists (run 20)
    :header-rows: 1
 
    * - Index
@@ -616,80 +625,81 @@ number of flops gives out its input inverted. A shift goes as follows:
 
 The project's scan shift simulation (``make scan-shift``) runs this on the
 final netlists and passes through all 80 chains of the top and the 8 of
-the lane (run 17). Only shift is timed in the block's
+the lane (runs 19 and 20). Only shift is timed in the block's
 constraints, and capture is not signed off.
 
 Known limits
 ------------
 
-* The top's whole sign-off of run 17 ended in SIGNOFF FAIL with 26 checks
-  passed. The failing check compares the run's power and wire length with
-  the figures recorded on the run-12 layouts (160.1 against 151.2 mW, and
-  1.208 against 1.162 m of wire, each over its 2% bound), so it fails on
-  an old record rather than on the design, and the figures are recorded
-  anew after the run (run 17, section Record). Two of its
-  items can't be judged on this floorplan: parasitics and the electrical
-  check's port buffers on the 7,688 bank nets and ports. These have no
-  wire and no top cell by design, because each top bank port lies on the
-  lane pin it is wired to. ``make top-floorplan-check`` stands in for the
-  top's side of them, and the lane's own buffers at those pins pass the
-  lane's sign-off.
-* The clocks rule that puts the registers on ``clk_core`` port paths
-  within 5% of the period (46.9 ps) of the top's ``clk_core`` mean is now
-  met in the clock tree. The divider's nine flops used to sit at the clock
-  root and pulled that mean 84.6 ps away from ``host_up``, ``stg_up`` and
-  the ``sched_start`` register at SS (runs/15). Only its two phase flags
-  and two enable flops are now early, on a branch of their own. In the
-  trial build of runs/16, which the release flow repeats but for the place
-  of the divider's clock inverter, the port registers sat 16 to 19 ps from
-  the mean at SS, TT and FF, and the phase flags about 400 ps ahead of the
-  budgets' reference at SS. Sign-off's clocks check of run 17 passes all
-  28 items, with the port registers 17.0, 16.0 and 15.5 ps from the mean
-  at SS, TT and FF. ``host_phase`` and ``stg_phase`` leave from the early
-  phase flags, and the flow's hold chains on them make up the difference.
-* Flat timing across both levels misses setup at the bank inputs by up to
-  1.5 ps in mode ``func`` at SS (``make flat-timing`` on the final layouts
-  of run 17). The three misses are ``return_data`` inputs of lane 2. The
-  other three cases pass, with 1.6 ps of hold to spare at FF.
+* The top's whole sign-off of run 19 ended in SIGNOFF OPEN with 28 checks
+  passed, the lock and the record of figures included. Two items can't be
+  judged on this floorplan: parasitics and the electrical check's port
+  buffers on the 7,688 bank nets and ports. These have no wire and no top
+  cell by design, because each top bank port lies on the lane pin it is
+  wired to. Run 20 ran both checks again on a rebuild of the same commit,
+  and they fail in the same way: 7,688 of 70,678 loaded nets without
+  parasitics at each corner, and 7,688 ports with no buffer. ``make
+  top-floorplan-check`` stands in for the top's side of them, and the
+  lane's own buffers at those pins pass the lane's sign-off.
+* Sign-off's clocks check of run 19 passes all 28 items, with the
+  registers on ``clk_core`` port paths at most 30.9 ps from the top's
+  ``clk_core`` mean (the bound is 5% of the period, 46.9 ps). The
+  divider's two phase flags and two enable flops sit on an early branch
+  of their own (runs/15 and 16), so ``host_phase`` and ``stg_phase``
+  leave well ahead of the budgets' reference, and the flow's hold chains
+  on them make up the difference (runs/18, section Fix 2).
+* Flat timing across both levels passes in both modes at SS and FF, with
+  thin margins: 0.5 ps of setup at SS (``return_data[80]`` of lane 3) and
+  0.8 ps of hold at FF in mode ``shift`` (``make flat-timing`` in runs 19
+  and 20, which give the same figures).
 
-  .. list-table:: Flat timing of both levels, run 17, ps
+  .. list-table:: Flat timing of both levels, runs 19 and 20, ps
      :header-rows: 1
 
      * - Case
        - Setup WNS
        - Hold WNS
      * - ``func``, SS
-       - -1.5 (3 endpoints)
-       - +7.2
+       - +0.5
+       - +7.1
      * - ``func``, FF
-       - +136.8
-       - +1.6
-     * - ``shift``, SS
-       - +3,659.0
-       - +15.2
-     * - ``shift``, FF
-       - +4,517.3
+       - +138.6
        - +1.8
+     * - ``shift``, SS
+       - +3,816.9
+       - +10.3
+     * - ``shift``, FF
+       - +4,515.8
+       - +0.8
 
-* The east lanes' clock branches don't track the west ones across corners.
-  At SS the two halves overlap (east lanes 2, 3, 6 and 7 at 420.8 to 426.0
-  ps, west lanes at 422.5 to 426.5 ps), while at FF the east lanes come
-  after the west ones (247.0 to 248.9 ps against 245.6 to 247.1 ps, flat
-  clock report of run 17). Lane 2, reached first at SS, misses setup
-  there, and lanes 3, 6 and 7, reached last at FF, keep the least bank
-  input hold (1.6 to 1.9 ps in flat timing). In a trial, a hand-built tree
-  with matched lane branches kept the four lanes of each half within 1 ps
-  of each other, but the east half still arrived 4.5 ps late at SS and 3
-  ps late at FF, and its flat timing missed by more than the flow's tree.
-  It was not taken into the flow (runs/16, section Matched lane branches).
-* The bank-port windows were balanced on this placement. A rebuild that
-  moves the top's placement can leave hold misses at the bank inputs at
-  FF that the ECO rounds do not see, as one such rebuild did by 7.2 ps
-  (run 11).
+* The bank-port windows were set on this placement: the lane's pad list
+  was made from the slacks of the release 1.0 top (runs/18). A rebuild
+  that moves the top's placement moves each lane's offset from the
+  reference by up to about 2 ps, more than the margins above, and one
+  such rebuild left a hold miss of 7.2 ps at FF (run 11). In run 20 a
+  trial top placed at a lower density, with every top register moved
+  (median 7.3 um), kept every bank window (at least 1.5 ps of setup at SS
+  and 2.0 ps of hold at FF in flat timing), but missed hold by 0.5 ps at
+  FF in mode ``shift`` on the input ``ahb_htrans[1]``, which the top's own
+  timing met by 5.2 ps. The top times its own inputs against its own
+  registers, whose mean clock arrival at FF is 6 to 10 ps after that of
+  all ``clk_core`` registers, which flat timing takes. A chip that
+  rebuilds the top must run ``make flat-timing`` again.
+  ``return_data[80]`` has no window under the pad generator's steps: a pad
+  is 23.0 ps at SS on its path, and four steps give back 20 ps at most.
+* The lane clock pins are reached in the same order at SS, TT and FF in
+  this top: each lane lies on the same side of the eight lanes' mean at
+  every corner, and its offset at FF is about half that at SS (``u_lane4``
+  +4.8 and +2.4 ps, ``u_lane6`` -3.9 and -1.6 ps, flat clock report of run
+  20), so a lane's bank window moves the same way at both corners. The
+  tree is not built to keep this: its lane branches are not matched, the
+  spread is 8.7 ps at SS, and the matched-branch trials were not taken
+  into the flow (runs/16 and 18). The trial top of run 20 lost it
+  (``u_lane4`` +2.2 ps at SS and -0.2 ps at FF), with a smaller spread.
 * The SRAM has a typical view and no layout, so the top's SS and FF
   timing through it, its power and its IR drop are estimates, and the
   merged GDS holds an empty SRAM cell.
-* The ``clk_div2`` offset at the lane pins is up to 37 ps larger at SS in
+* The ``clk_div2`` offset at the lane pins is up to 36 ps larger at SS in
   this top than the lane's constraints assume, and only the flat clock
   report times the lanes' crossings with the real one (section Clocks).
 * Sustained 256-byte writes take 8.98 ``clk_div4`` cycles a write against

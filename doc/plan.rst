@@ -16,7 +16,7 @@ The block is built in ASAP7 at a 1.0667 GHz core clock. It is a top
 (``bde``) and one hardened lane partition (``bde_lane``), which the top
 places eight times. We planned on about 24,000 instances a lane and 17,000
 of the top's own, 209,000 in all, and six ``fakeram_256x128`` SRAMs.
-Synthesis gives 24,204 cells a lane and 32,570 of the top's own, about
+Synthesis gives 24,204 cells a lane and 32,691 of the top's own, about
 226,000 in all, and section Floorplan explains why the top came out
 larger. What is seen at the ports and registers, packet formats, outcomes
 and resets included, is given in *Ratline-BDE interface*, and a testbench
@@ -398,8 +398,9 @@ Posted staging writes
 Floorplan
 ---------
 
-The sizes and places below are those of the final layouts of run 17
-(*Release run*), read from the final DEF of each level.
+The sizes and places below are those of the final layouts of release 1.1
+as run 20 (*Rebuild and the 'tool:' rows again*) built them, read from
+the final DEF of each level.
 A rebuild that changes the top's clock trees keeps the outline and the
 macro places, but it can move the top's own cells and change their count.
 
@@ -415,8 +416,8 @@ this to 4,232.7 um\ :sup:`2`. Divided by 0.58 and fitted at 3:2 to the
 site and row grid, that is a core of 104.652 x 69.930 um (259 rows, 7,318
 um\ :sup:`2`). With 1.08 um on each side the die is 106.812 x 72.090 um
 (7,700 um\ :sup:`2`), and the 106.812 um edge faces the cluster. The core
-starts at 57.8%, and the routed lane's 5,075.8 um\ :sup:`2` of cells,
-taps and fill aside, fill 69% of it (run 17).
+starts at 57.8%, and the routed lane's 5,075.3 um\ :sup:`2` of cells,
+taps and fill aside, fill 69% of it (lane sign-off of run 19).
 
 The bank edge carries 961 pins (960 bank signals and ``bank_up``) at the
 die boundary. Of these, 550 are on M3, mostly 0.216 um (six tracks)
@@ -522,10 +523,10 @@ Size of the top's own logic
 
 We planned on 17,000 instances of the top's own logic, about 2,210
 um\ :sup:`2` at 0.13 um\ :sup:`2` each. Synthesis of the frozen RTL gives
-32,570 cells (4,587.9 um\ :sup:`2`), placement and its repair make them
-58,004, and the final layout has 57,760 standard cells (7,377.4
+32,691 cells (4,596.4 um\ :sup:`2`), placement and its repair make them
+60,699, and the final layout has 60,097 standard cells (7,529.2
 um\ :sup:`2`), besides the 8 lanes, the 6 SRAMs, 12,831 taps and end caps
-and 1,566,345 fill cells. The table counts them by unit, with the taps and
+and 1,561,366 fill cells. The table counts them by unit, with the taps and
 fill after the total. A register belongs to the unit in its name. The
 synthesized gates have no hierarchical names, so each gate or buffer is
 counted with the unit that most of the cells it drives belong to, or
@@ -533,7 +534,7 @@ failing that most of its drivers, which puts logic with the registers it
 feeds. Added buffers and the clock tree are counted by the names the
 layout flow gives them.
 
-.. list-table:: Top's own cells by unit, final top of run 17 (``make unit-picture``)
+.. list-table:: Top's own cells by unit, final top of run 20 (``make unit-picture``)
    :header-rows: 1
 
    * - Unit
@@ -542,95 +543,95 @@ layout flow gives them.
      - Registers
      - Area, final (um\ :sup:`2`)
    * - ``u_engine.u_parser``
-     - 3,217
+     - 3,210
      - 3,221
      - 724
-     - 528.8
+     - 528.9
    * - ``u_engine.u_table``
-     - 3,419
-     - 3,423
+     - 3,462
+     - 3,449
      - 547
-     - 477.6
+     - 477.1
    * - ``u_engine.u_dispatcher``
      - 954
-     - 957
+     - 954
      - 235
-     - 158.4
+     - 158.2
    * - ``u_engine.u_write_buffer``
-     - 1,563
-     - 1,562
+     - 1,573
+     - 1,570
      - 0
-     - 179.7
+     - 180.2
    * - ``u_engine.u_crossbar``
-     - 10,174
-     - 10,155
+     - 10,193
+     - 10,192
      - 2,830
-     - 1,693.1
+     - 1,696.6
    * - ``u_engine.u_slot_model``
-     - 3,792
-     - 3,809
+     - 3,793
+     - 3,786
      - 905
-     - 621.7
+     - 623.3
    * - ``u_engine.u_staging``
-     - 1,474
      - 1,476
+     - 1,482
      - 652
-     - 307.1
+     - 306.9
    * - ``u_engine.u_reply_buffer``
-     - 1,803
-     - 1,808
+     - 1,809
+     - 1,815
      - 8
-     - 230.2
+     - 231.4
    * - ``u_engine.u_reply_builder``
-     - 5,064
-     - 5,062
+     - 5,117
+     - 5,112
      - 642
-     - 737.5
+     - 740.8
    * - ``u_engine``, outside the units above
      - 5
      - 5
      - 2
      - 0.9
    * - ``u_registers``
-     - 942
-     - 943
+     - 936
+     - 937
      - 228
-     - 146.3
+     - 145.9
    * - ``u_resets``
      - 127
-     - 115
+     - 118
      - 65
      - 26.4
    * - ``u_clocks``
      - 36
-     - 37
+     - 38
      - 9
-     - 6.1
+     - 6.2
    * - repair buffers
      - 0
-     - 18,047
+     - 20,606
      - 0
-     - 1,595.3
+     - 1,753.7
    * - hold buffers
      - 0
-     - 5,546
+     - 5,338
      - 0
-     - 468.0
+     - 452.5
    * - clock tree
      - 0
-     - 731
+     - 658
      - 0
-     - 128.8
+     - 132.3
    * - port buffers
      - 0
-     - 863
+     - 816
      - 0
-     - 71.3
+     - 67.7
    * - all
-     - 32,570
-     - 57,760
+     - 32,691
+     - 60,097
      - 6,847
-     - 7,377.4
+     - 7,529.2
    * - taps and end caps
      - 0
      - 12,831
@@ -638,26 +639,23 @@ layout flow gives them.
      - 374.2
    * - fill
      - 0
-     - 1,566,345
+     - 1,561,366
      - 0
-     - 45,353.2
+     - 45,201.4
 
 The logic itself is nearly twice the estimate. The size round of run 5
 (*Top's own logic: size round*) took the first synthesis from 51,515 cells
 down to about 32,600 and named what remains. The crossbar registers every
-lane bus at both ends of the spine, about 2,600 flops, and is 10,174 cells,
+lane bus at both ends of the spine, about 2,600 flops, and is 10,193 cells,
 nearly a third of the top. Each of the 6,847 registers also brings an
 inverter, because the kit's flops have an inverted output only, and
-synthesis uses 7,472 of the smallest inverter. The estimate counted none
-of the cells that the layout adds. There are 25,187 of them after
-routing. Most are repair buffers on the long spine buses, of which 7,748
-are counted with the crossbar, 3,002 with the read-reply buffer, 1,899
-with the staging port and 1,581 with the slot model. The 5,546 hold
-buffers come from hold repair in both modes at SS and FF, most of them in
-the parser (2,132), the crossbar (1,014), the staging port (720) and the
-reply builder (562). The logic itself ends 3 cells larger than synthesis
-left it. The average cell is 0.128 um\ :sup:`2`, close to the 0.13
-assumed, so the area grows with the count.
+synthesis uses 7,469 of the smallest inverter. The estimate counted none
+of the cells that the layout adds. There are 27,418 of them after
+routing, most of them repair buffers on the long spine buses (20,606).
+The 5,338 hold buffers come from hold repair in both modes at SS and FF.
+The logic itself ends 12 cells smaller than synthesis left it. The
+average cell is 0.125 um\ :sup:`2`, close to the 0.13 assumed, so the area
+grows with the count.
 
 The top's own cells take 13% of the 56,975 um\ :sup:`2` spine. With the
 six SRAMs (8,427 um\ :sup:`2`) they fill 23% of the 69,087
@@ -885,5 +883,5 @@ rest is judged by the sign-off command with the specification's limits.
 Figures measured on the built design, such as cell counts, slack, skew,
 power and IR drop, are recorded in ``runs/`` and summarized in the README.
 In this document only the cell counts and the sizes and places of
-sections Floorplan and Scan are measured, on the final layouts of run 17
+sections Floorplan and Scan are measured, on the final layouts of run 20
 and their synthesis. Every other figure is a target or an estimate.
