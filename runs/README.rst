@@ -173,6 +173,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,075.3 / 7,529.2
+   * - `Rebuild, 'tool:' rows again, a top placed differently <20_rebuild_tool_rows.rst>`_
+     - bde_lane, bde
+     - GDS of both levels rebuilt from the release 1.1 flow, ``--only parasitics,electrical,slack,power`` on the top (both 'tool:' rows still fail), project checks, a trial top at placement density 0.58 (not taken)
+     - top +8.3 (sign-off's slack check); flat +0.5 (func SS), trial flat +1.5
+     - 0
+     - top +8.3 (func, FF); flat +1.8 (func, FF), +0.8 (shift, FF); trial flat -0.5 (shift, FF, an AHB input)
+     - 0
+     - 0
+     - 5,075.3 (run 19) / 7,529.2
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,

@@ -37,7 +37,9 @@ in for each:
   no top cell. The lane buffers and registers each bank pin itself, which
   the lane's own sign-off passes. `make top-floorplan-check` holds every
   bank port to its one lane pin with no wire between them. Both rows fail
-  in the same way in this run as under earlier versions of the command.
+  in the same way in this run as under earlier versions of the command,
+  and again on a rebuild of the same commit under version 1.6d
+  (`runs/20`).
 
 The project's flat timing across both levels now passes in both modes at
 SS and FF (`runs/18`). The release 1.0 layouts missed by 1.5 ps on three
@@ -47,7 +49,11 @@ two flow fixes: the flag outputs' hold trim now times on sign-off's
 reference, and the scan tail stage no longer moves a buffer that a
 synchronizer shares with a scan output. The margins are thin (+0.5 ps of
 setup at SS, +0.8 ps of hold at FF in mode `shift`), and a rebuild of the
-top moves them by about 2 ps.
+top moves them by about 2 ps. A rebuild of the same commit gives the same
+layouts and figures, and a trial top placed at a lower density kept every
+bank window but missed hold by 0.5 ps at FF in mode `shift` on an AHB
+input, which the top's own timing meets with its own reference
+(`runs/20`).
 
 ### RTL freeze
 
