@@ -26,7 +26,8 @@ foreach vt {R L SL} {
 
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
 # DFFASRHQN stays free for the reset synchronizers, which are not scanned.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# One clock gate size only, ICGx2, for the gates that synthesis infers.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # registers pair by name with the RTL
 set_register_policy keep
@@ -59,6 +60,29 @@ if {$level eq "bde"} {
 read_rtl {*}$rtl_options {*}$sources
 link_design $level
 read_sdc -read_dir /opt/signoff $sdc
+
+# clock gates
+# Register groups that share an enable get an integrated clock gate in place
+# of their hold multiplexers, up to 16 bits a gate. The registers at the
+# lane's bank and spine ports and at the top's staging request port stay on
+# the free-running tree, so that their clock arrival, and with it the port
+# windows, does not depend on a gate. (The staging request registers also
+# spread over 200 um, too far for one gate to drive.)
+# The gates' test enable is tied low here and joined to scan_en with the
+# scan flops after the floorplan.
+# The lane's clock tree is SLVT, so its gates are too, and every cell on a
+# lane clock path scales alike from SS to FF; the top's tree and gates are
+# RVT.
+if {$level eq "bde_lane"} {
+    set gate_options {-cells ICGx2_ASAP7_75t_SL -max_bits 16}
+    lappend gate_options -except {u_bank_port.design_* u_bank_port.bank_mem_* u_bank_port.bank_up
+        u_bank_port.return_data u_gearbox.input_beat u_gearbox.input_valid u_gearbox.window_bits
+        u_gearbox.ready_seen u_gearbox.spine_*}
+} else {
+    set gate_options {-cells ICGx2_ASAP7_75t_R -max_bits 16}
+    lappend gate_options -except {u_engine.u_staging.stg_req_* u_engine.u_staging.request_*}
+}
+set_clock_gating {*}$gate_options
 
 # build
 synthesize -stages $out_dir/stages
