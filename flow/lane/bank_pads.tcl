@@ -35,7 +35,11 @@ proc slow_down {pin steps} {
         set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUFx\d+f?_ASAP7_75t_)SL$} $master -> stem]} break
+        # The port buffer is held against repair; the swap keeps it a buffer.
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+        $inst setDoNotTouch $held
         incr done
         set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     }

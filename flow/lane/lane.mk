@@ -18,7 +18,7 @@ lane_image = LANE_IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init 
 	magick $(LANE_BUILD)/bde_lane_$(1).png -colors 16 $(LANE_BUILD)/bde_lane_$(1).png
 
 # floorplan, pins, taps, grid, scan swap
-LANE_FLOORPLAN_INPUTS = $(call lane_scripts,floorplan.tcl setup.tcl taps.tcl power.tcl pins.tcl scan_swap.tcl) \
+LANE_FLOORPLAN_INPUTS = $(call lane_scripts,floorplan.tcl setup.tcl taps.tcl power.tcl pins.tcl scan_swap.tcl) flow/scan_gates.tcl \
 	$(LANE_NETLIST) $(LANE_SDC) flow/lane/lane.mk
 lane_floorplan_command = $(call lane_stage,floorplan)
 $(LANE_BUILD)/floorplan.odb: $(LANE_NETLIST) FORCE

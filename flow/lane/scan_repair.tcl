@@ -11,6 +11,9 @@ read_sdc constraints/bde_lane.shift.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# scan_en is free in this mode, so its buffer tree, which the repairs of mode
+# func can't see, is held to the SDC's transition limit here.
+repair_design -slew_margin 10 -cap_margin 10
 repair_hold 5
 detailed_placement
 check_placement -verbose

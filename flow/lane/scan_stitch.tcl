@@ -1,10 +1,15 @@
 # Scan chains
 
-# Follows a clock net back through buffers and inverters to its port.
+# Follows a clock net back through buffers, inverters and clock gates to its
+# port.
 proc clock_port {net} {
     while {[set bterms [$net getBTerms]] eq ""} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+            continue
+        }
         set inputs {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }

@@ -29,3 +29,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "scan swap: $swapped flops"
+
+
+source [file dirname [info script]]/../scan_gates.tcl
+join_gate_test_enables $block $scan_enable

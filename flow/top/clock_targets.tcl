@@ -21,13 +21,16 @@ proc clock_pins {clock} {
 # Register insertion from the clk_core port at SS is 595 ps for clk_core
 # and 714 ps for the divided clocks, each within 5%. The top's own clk_core
 # registers are mostly crossing flops (reset stages, schedule counter), so
-# the bands are set 68 ps apart instead of 119 (617 and 685 ps). That keeps
+# the bands are set 78 ps apart instead of 119 (607 and 685 ps). That keeps
 # every crossing pair within 100 ps and brings each lane's clk_div2 pin as
 # close to its clk_core pin as the 5% bands allow. Each lane pin is due at
 # its band less the mean latency of the lane's port registers, which the
 # lane writes beside its views, so that the lanes' bank and spine registers
-# are clocked with the top's own registers.
-set core_target 617
+# are clocked with the top's own registers. The lanes' gated flops and
+# crossing flops come after their port registers, which lifts the mean of
+# all clk_core registers about that far above the target; 607 keeps that
+# mean inside its band.
+set core_target 607
 set divided_target 685
 # The divider's phase and enable flops, after the divider's gates (see the
 # clock tree stage)

@@ -139,15 +139,89 @@ foreach inst [list $core_buffer $lane_core_buffer $lane_div2_buffer] {
 foreach name {u_clocks.u_div2_mux.u_buffer u_clocks.u_div4_mux.u_buffer u_clocks.u_fab_mux.u_buffer} {
   lappend tree_nets [driver_net $name Y]
 }
+# Clock gates
+# A net behind a clock gate gets no tree of its own here unless it is
+# listed, and the tree builder does not balance a listed one against the
+# rest, so each gate drives its flops (16 at most) alone where they lie
+# close together. Synthesis picked ICGx2; ICGx4 keeps the edge at those
+# flops sharp. Where a gate's flops spread over more than 50 um (half
+# perimeter), as on the crossbar's buses to the lanes, the gate's net gets
+# a tree of its own.
+set gates 0
+set spread 0
+set wide_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_R"} continue
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  incr gates
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 50 * [$block getDbUnitsPerMicron]} {
+    lappend tree_nets $net
+    lappend wide_gates $inst
+    incr spread
+  }
+}
+puts "clock gates: $gates made ICGx4, $spread spread wide with a tree of their own"
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
   -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 25
+  -max_skew 25 -max_sink_slew 80
 estimate_parasitics -placement
 
+# Wide gates
+# The tree behind a wide gate is not balanced against the rest, so its flops
+# come late by that tree's depth. Each such gate takes its clock from one
+# level further up the register tree at a time, while its flops stay more
+# than 15 ps later than the mean of their clock's flops.
+proc gated_flops {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend pins {*}[gated_flops [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+set moved 0
+foreach gate $wide_gates {
+  set flops [gated_flops [[$gate findITerm GCLK] getNet]]
+  set clock [get_name [lindex [get_property [lindex $flops 0] clocks] 0]]
+  for {set level 0} {$level < 4} {incr level} {
+    estimate_parasitics -placement
+    set late [expr {[mean_arrival $flops] - [mean_arrival [clock_pins $clock]]}]
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$late < 15 || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $upper
+    incr moved
+  }
+  puts [format "wide gate %s: %d flops of %s, %.1f ps after their clock's mean" [$gate getName] [llength $flops] $clock $late]
+}
+puts "wide gates: $moved moves up the tree"
+
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
-# the net above the leaf of the nearest clk_div2 flop.
-set div2_registers [clock_pins clk_div2]
+# the net above the leaf of the nearest clk_div2 flop on the free-running
+# tree (a gated flop's leaf is its clock gate, which has no such net).
+set div2_registers {}
+foreach pin [clock_pins clk_div2] {
+  set leaf [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  if {[[[$leaf getFirstOutput] getInst] findITerm A] ne "NULL"} { lappend div2_registers $pin }
+}
 set index 0
 foreach sram $srams {
   set box [[$sram findITerm clk] getBBox]

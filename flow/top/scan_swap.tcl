@@ -31,3 +31,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops: $swapped swapped"
+
+
+source [file dirname [info script]]/../scan_gates.tcl
+join_gate_test_enables $block $scan_enable

@@ -39,7 +39,7 @@ top_stage = mkdir -p $(TOP_BUILD)/logs && env $(top_env) $(ROUTER) flow/top/$(1)
 top_scripts = $(addprefix flow/top/,$(1))
 
 # floorplan: lanes, SRAMs, pins, taps, grid, scan swap
-TOP_FLOORPLAN_INPUTS = $(call top_scripts,views.tcl floorplan.tcl grid.tcl scan_swap.tcl) $(TOP_NETLIST) \
+TOP_FLOORPLAN_INPUTS = $(call top_scripts,views.tcl floorplan.tcl grid.tcl scan_swap.tcl) flow/scan_gates.tcl $(TOP_NETLIST) \
 	constraints/bde.func.sdc $(TOP_LANE_LEF) $(TOP_LANE_LIB) flow/top/top.mk
 top_floorplan_command = $(call top_stage,floorplan)
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_VIEWS) FORCE
