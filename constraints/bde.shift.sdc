@@ -35,6 +35,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fab}]
 set_load 3.0 [all_outputs]
 
+# electrical limits
+# Data transitions stay within about a fifth of the clk_core period at SS,
+# clock transitions within 80 ps, and no net drives more than 32 pins. The
+# same figures hold in every mode, since they guard the cells, not a clock.
+set_max_transition 200 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ports

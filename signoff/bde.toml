@@ -1,4 +1,8 @@
 include = "signoff/bde.limits.toml"
+# electrical limits that the SDC of every mode sets
+timing.max_slew_ns = 0.2
+timing.max_fanout = 32
+
 design = "designs/bde.json"
 
 # The constraint audit searches from every one of the 9,060 ports twice, at
@@ -133,3 +137,9 @@ name = ["scan_div2", "scan_div4", "scan_fab"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# The engine's power at the workload, lanes included, after clock gating
+# (release 1.1: 160.0 mW).
+[[goal]]
+figure = "power_mw"
+max = 130

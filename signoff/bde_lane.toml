@@ -1,4 +1,8 @@
 include = "signoff/bde_lane.limits.toml"
+# electrical limits that the SDC of every mode sets
+timing.max_slew_ns = 0.2
+timing.max_fanout = 32
+
 design = "designs/bde_lane.json"
 
 # The top divides clk_div2 from clk_core with rising edges aligned, so the
@@ -70,3 +74,8 @@ top = "lane_ports_tb"
 files = ["tests/lane/lane_ports_tb.sv"]
 plusargs = ["+test=acks", "+test=traffic +seed=1", "+test=resets"]
 timescale = "1ns/1ps"
+
+# Power at the workload: 24% below release 1.1's 15.22 mW, by clock gating.
+[[goal]]
+figure = "power_mw"
+max = 11.5
