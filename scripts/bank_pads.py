@@ -50,6 +50,17 @@ def worst_by_pin(paths, check):
     return worst
 
 
+def mixed(need, setup, slower, args):
+    """Fewest pads, topped up with steps, that give the hold needed and
+    leave the setup floor; None if no such mix exists."""
+    for pads in range(1, math.ceil(need / args.pad_hold)):
+        steps = math.ceil((need - pads * args.pad_hold) / args.step_hold)
+        if slower + steps <= args.max_steps \
+                and setup - pads * args.pad_setup - steps * args.step_setup >= args.setup_floor:
+            return pads, steps
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pads", required=True, help="pad list, read and rewritten")
@@ -62,7 +73,8 @@ def main():
     parser.add_argument("--pad-hold-most", type=float, default=12.5, help="most hold a pad was seen to add at FF, ps")
     parser.add_argument("--step-hold", type=float, default=1.3, help="hold a step adds at FF, ps")
     parser.add_argument("--step-setup", type=float, default=5.0, help="setup a step takes at SS, ps")
-    parser.add_argument("--max-steps", type=int, default=4, help="steps an endpoint may take")
+    parser.add_argument("--max-steps", type=int, default=1,
+                        help="steps an endpoint may take (some bank inputs have one SLVT buffer only)")
     parser.add_argument("--source", required=True, help="what the slacks came from, for the header")
     args = parser.parse_args()
 
@@ -89,6 +101,11 @@ def main():
                 added += 1
             elif setup[pin] - more * args.pad_setup >= args.setup_floor:
                 count += more
+                added += 1
+            elif mixed(need, setup[pin], slower, args):
+                pads_more, steps_more = mixed(need, setup[pin], slower, args)
+                count += pads_more
+                slower += steps_more
                 added += 1
             elif hold[pin] < 0:
                 conflicts.append(f"{pin}: hold {hold[pin]:.1f} ps, setup {setup[pin]:.1f} ps")
