@@ -239,7 +239,7 @@ foreach sram $srams {
   }
   set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
   set parent [[[$leaf getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] clock_sram_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] clock_sram_buffer_$index]
   set net [odb::dbNet_create $block clock_sram_$index]
   incr index
   $net setSigType CLOCK

@@ -6,6 +6,9 @@ source [file dirname [info script]]/setup.tcl
 estimate_parasitics -placement
 report_worst_slack -min
 
+# scan_en is free in this mode, so its buffer tree, which the repairs of mode
+# func can't see, is held to the SDC's transition limit here.
+repair_design -slew_margin 10 -cap_margin 10
 repair_hold 10
 detailed_placement
 check_placement -verbose
