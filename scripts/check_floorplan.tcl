@@ -121,7 +121,11 @@ proc clock_port {net} {
     while {[set bterms [$net getBTerms]] eq ""} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
-        set net [[[$driver getInst] findITerm A] getNet]
+        # through buffers (A) and clock gates (CLK)
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
     }
     return [[lindex $bterms 0] getName]
 }
