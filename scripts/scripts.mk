@@ -24,7 +24,7 @@ else
 $(error SCRIPTS_STAGE is '$(SCRIPTS_STAGE)', not placed or final)
 endif
 
-.PHONY: scan-shift slvt-share flat-timing bank-pads flat-reference-sweep clock-report top-floorplan-check top-constraints-check
+.PHONY: gating-report scan-shift slvt-share flat-timing bank-pads flat-reference-sweep clock-report top-floorplan-check top-constraints-check
 
 # top outline, lane rows, channels and bank ports
 # The channel limit is the specification's; a smaller one shows the check
@@ -63,6 +63,19 @@ top-constraints-check:
 scan-shift:
 	@LANE_CHAIN_LOG=$(LANE_BUILD)/logs/global_place.log TOP_CHAIN_LOG=$(TOP_BUILD)/logs/place.log \
 	  scripts/scan_shift.sh $(SCRIPTS_LANE_NETLIST) $(SCRIPTS_TOP_NETLIST)
+
+# clock gates and the activity of their enables, from each level's sign-off
+# (its power check's activity), one row a unit
+GATING_LANE_SIGNOFF ?= build/signoff/bde_lane
+GATING_TOP_SIGNOFF ?= build/signoff/bde
+gating-report:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@python3 scripts/gating_report.py --netlist $(SCRIPTS_LANE_NETLIST) \
+	  --activity $(GATING_LANE_SIGNOFF)/activity/activity.tcl --clock clk_core clk_div2 \
+	  --out $(SCRIPTS_BUILD)/gating_lane.tsv && column -t $(SCRIPTS_BUILD)/gating_lane.tsv
+	@python3 scripts/gating_report.py --netlist $(SCRIPTS_TOP_NETLIST) \
+	  --activity $(GATING_TOP_SIGNOFF)/activity/activity.tcl --clock clk_core clk_fab \
+	  --out $(SCRIPTS_BUILD)/gating_top.tsv && column -t $(SCRIPTS_BUILD)/gating_top.tsv
 
 # SLVT share
 slvt-share:
