@@ -14,15 +14,15 @@ bde,synth_cells,32578
 bde,timed_endpoints,55700
 bde,wire_length_um,1.20797e+06
 bde_lane,bench_div4_cycles_per_write,8.98
-bde_lane,cell_area_um2,5075.76
-bde_lane,core_area_um2,7318.31
-bde_lane,die_area_um2,7700.08
+bde_lane,cell_area_um2,4750.02
+bde_lane,core_area_um2,6676.74
+bde_lane,die_area_um2,7041.7
 bde_lane,excepted_endpoints,0
 bde_lane,exceptions,1
-bde_lane,hold_slack_ns,0.004809
+bde_lane,hold_slack_ns,0.004834
 bde_lane,period_ns,0.9375
-bde_lane,power_mw,15.2258
-bde_lane,setup_slack_ns,0.03889
-bde_lane,synth_cells,24204
-bde_lane,timed_endpoints,34853
-bde_lane,wire_length_um,202446
+bde_lane,power_mw,9.58769
+bde_lane,setup_slack_ns,0.056358
+bde_lane,synth_cells,19483
+bde_lane,timed_endpoints,35602
+bde_lane,wire_length_um,178570
