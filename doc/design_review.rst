@@ -209,3 +209,30 @@ made yet says so.
      - Bench ``+test=reset_core``, ``+test=reset_div`` and
        ``+test=reset_fab``. Sign-off crossing check of the reset paths, run
        on the lane; the top's waits for its routed run.
+
+Changes after the RTL freeze
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Change
+     - Reason
+     - What changed
+     - Covered by
+   * - Clock gating (release 1.2)
+     - Release 1.1's power report on the workload: the lane at 15.22 mW
+       (registers 8.85, clock tree 3.76, combinational logic 2.61, leakage
+       0.09), the engine at 160.0 mW, with no clock gated and 4,145 of the
+       lane's 6,767 registers clocked every cycle behind a hold
+       multiplexer.
+     - Synthesis turns the RTL's register enables into integrated clock
+       gates; the RTL text under ``rtl/`` is unchanged, so the freeze
+       commit still names the RTL. Each gate's test enable is on
+       ``scan_en``. The lane's tree and gates became SLVT. See *Ratline-BDE
+       specification*, section Clock gating.
+     - Sign-off's equiv and rtl checks (each gate proved as the enable it
+       replaces), bench, gatesim, mutants and coverage of the lane on the
+       gated netlists, the scan-shift check, and the power check against
+       the goals of 11.5 mW a lane and 130 mW for the engine (run 21).

@@ -771,6 +771,168 @@ of ps to spare. The port budgets count from the mean arrival over every
 by about a quarter of what the divider's nine flops did when all of them
 sat at the clock root.
 
+Clock gating
+------------
+
+Release 1.1 gated no clock. Its sign-off measured the lane at 15.22 mW on
+the bench's workload (registers 8.85, clock tree 3.76, combinational logic
+2.61, leakage 0.09 of that) and the engine at 160.0 mW. Of the lane's 6,767
+registers, 4,145 were enable registers: a flop clocked every cycle behind a
+multiplexer that feeds back its own value. At the top, 5,771 of about 6,850
+were. Release 1.2 gates them.
+
+**Where the gates come from.** Synthesis turns each set of enable registers
+that share an enable into an integrated clock gate of the kit
+(``ICGx2_ASAP7_75t_R``; ``_SL`` in the lane, see below), at most 16 bits a
+gate, and drops their multiplexers. The RTL text is unchanged: its enables
+are the gates' enables, so the equivalence checks of the netlists against
+the RTL and against each other prove each gate as the enable it replaces,
+and no cycle can change. Synthesis leaves a set ungated where its enable is
+late or untimed or the set is too small to pay (lane: 352 and 30 bits).
+The queue select, slot pick and pending-write update loop is among the late
+ones and keeps its multiplexers.
+
+**What is not gated, on purpose.** The registers at the lane's bank and
+spine ports (``design_*``, ``bank_mem_*``, ``return_data``, the gearbox's
+``input_beat``, ``window_bits`` and ``spine_*``) and the top's staging
+request registers (``stg_req_*``, ``request_*``) stay on the free-running
+tree. Their clock arrival then rests on the same cells as in release 1.1,
+and the bank-port windows and the bank-register offsets don't depend on a
+gate's delay. The staging request registers also spread over 200 um, too
+far for one gate.
+
+**Enable activity on the workload.** ``scripts/gating_report.py`` follows
+each register's clock back to a gate and reads the gate's output toggle
+rate from the activity that the power check of sign-off annotated, as a
+share of its clock's cycles. For the lane of run 21
+(``make gating-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable registers
+     - Gated
+     - Gates
+     - Open, mean over gated bits
+     - Open, most of one gate
+   * - request queue
+     - 2,669
+     - 1,584
+     - 1,568
+     - 112
+     - 6.25%
+     - 82.9%
+   * - collector
+     - 1,184
+     - 1,168
+     - 1,160
+     - 80
+     - 0.05%
+     - 0.21%
+   * - bank-port merge
+     - 1,549
+     - 512
+     - 512
+     - 32
+     - below 0.01%
+     - below 0.01%
+   * - gearbox
+     - 1,029
+     - 683
+     - 179
+     - 12
+     - 1.03%
+     - 1.03%
+   * - response
+     - 198
+     - 198
+     - 196
+     - 15
+     - 13.8%
+     - 100%
+   * - predictor, coherence, resets
+     - 138
+     - 0
+     - 0
+     - 0
+     - 
+     - 
+   * - lane
+     - 6,767
+     - 4,145
+     - 3,615
+     - 251
+     - 3.53%
+     - 100%
+
+The bank-port merge's forwarding registers (512) load only on a full-word
+design write beside a host read of that word, which the workload has almost
+never. The gearbox's 504 ungated enable bits are its spine-port registers.
+The response gates that are open every cycle hold the offer's valid flags,
+which the workload keeps busy.
+
+At the top, 197 gates serve 3,004 of the 5,771 enable registers, open
+13.9% of cycles on the mean (run 21): the crossbar's request side (1,611
+of 1,622 bits, open 3.0%), the slot model (661 of 670, 10.7%), the parser
+(256 of 441, 15.2%), the dispatcher (132 of 133, 4.0%) and part of the
+register block (88 of 213). The transaction table's 256 gated bits are
+open 99.5% of cycles and gain nothing. Synthesis left the crossbar's
+eight response sides (146 enable bits each), the reply builder (607) and
+the staging port (392) with their multiplexers: their enables are late or
+untimed, or, for the staging request registers, excepted.
+
+**Test enable.** Each gate's test enable is joined to ``scan_en`` by the
+layout's scan step, so every gated flop takes its clock in mode ``shift``
+and the chains keep their flops and lengths (the lane's 6,767 flops on its
+eight chains as before). Synthesis ties the pin low, and the scan step
+moves it.
+
+**Gates in the clock trees.** In the lane the gates are sinks of the
+register tree, and the tree builder hangs a branch of its own under each
+gate and balances it against the free flops. That branch's root buffer
+made the RVT tree's mean insertion at SS 226 ps, against 195 ps ungated,
+more than the top's clk_core target leaves room for (the top can't bring
+its branches to the lane pins any sooner). The lane tree and its gates are
+therefore SLVT: mean insertion 136 ps at SS, and since every cell on a lane
+clock path is of one flavour, gated and free flops scale alike from SS to
+FF. With RVT gates in an SLVT tree the free bank registers came 11 ps early
+at SS and 8 ps late at FF against the mean, which closed the bank windows.
+At the top, 197 gates (ICGx4 in layout) drive their flops directly as
+sinks of the register trees. The 15 whose flops spread over more than 50
+um (the crossbar's buses to the lanes, the dispatcher) get a tree of their
+own, which the tree builder does not balance; each such gate takes its
+clock from one level higher up the register tree at a time until its flops
+are within 15 ps of their clock's mean (46 moves in run 21).
+
+The clock targets of the flat engine stand (``make clock-report``, run 21)
+but one: clk_core insertion 608.9 ps at SS (565 to 625), clk_div2 696.1 ps
+and clk_div4 692.2 ps (678 to 750), every domain's skew within 100 ps at
+SS, TT and FF, and the 7,688 bank-port registers within 11.7, 8.1 and 6.7
+ps of the clk_core mean at SS, TT and FF. The top's own clk_div2 to
+clk_core crossing pairs (14) reach -119.0 ps at SS, over the 100 ps
+allowed. The top's clk_core target moved from 617 to 607 ps so that the
+flat mean stays in its band, since the lanes' gated and crossing flops come
+after their port registers; the wider gap to the divided target is what
+these pairs miss by. Aiming only the top's own registers at 617 ps passed
+them but lifted the flat mean to 632 ps. This is open.
+
+**Enable timing.** Each gate's enable is timed as a clock-gating check,
+which sign-off's slack check includes. The worst enable path of the lane
+runs from ``u_gearbox.div_reset_core`` to a gate's enable with 261.8 ps to
+spare at SS (run 21, mode func): a gate sits 88 ps into the tree and needs
+its enable 43.5 ps ahead of its clock. The one-cycle queue loop keeps its
+multiplexers; its worst endpoint has 76.1 ps at SS against 89.0 ps in
+release 1.1 (same SDC), so it lost 13 ps to the new tree, and is still the
+lane's margin of record.
+
+**Transition and fanout limits.** Both modes of both levels set
+``set_max_transition`` 200 ps on data, 80 ps on clock paths, and
+``set_max_fanout`` 32, and sign-off checks them. The ungated release 1.1
+lane reached 226 ps and a fanout of 43 at SS; Liberty's own limit (320 ps)
+had let that pass. The layouts are repaired to them.
+
 Power
 -----
 

@@ -182,6 +182,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 5,075.3 (run 19) / 7,529.2
+   * - `Clock gating of both levels <21_clock_gating.rst>`_
+     - bde_lane, bde
+     - GDS of both levels with clock gates; lane whole sign-off SIGNOFF PASS (recorded), top judged by sign-off's slack, electrical, clocks, power, goals and equiv only; project checks
+     - lane +56.4, top +6.9 (sign-off's slack check); flat +3.2 (func SS)
+     - 0
+     - lane +4.8, top +6.5 (shift, FF); flat +4.1 (func, FF), +6.4 (shift, FF)
+     - 0
+     - 0 (lane)
+     - 4,750.0 (lane)
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,

@@ -18,6 +18,36 @@ review table (`doc/design_review.rst`) and the integration notes
 
 ## Status
 
+### Toward release 1.2: clock gating
+
+Release 1.1 below is the last release. The main branch after it gates the
+clocks of both levels to bring the power down (*Ratline-BDE
+specification*, section Clock gating). Synthesis turns the RTL's register
+enables into the kit's integrated clock gates; the RTL text is unchanged.
+Run 21 (`runs/21_clock_gating.rst`) rebuilt both levels with the gates:
+
+* The lane's whole sign-off run ends in SIGNOFF PASS (27 checks; it renewed
+  the lane's rows of `runs/signoff.csv`, so its record check had nothing to
+  judge), at 9.59 mW on the workload against 15.22 mW in release 1.1 (goal:
+  at most 11.5 mW).
+* The top was judged by some of sign-off's checks, not by a whole run.
+  Slack passes at every corner in both modes (setup +6.9 ps at SS, hold
+  +6.5 ps at FF in mode `shift`) and equivalence passes. Electrical fails
+  on two data pins at 204 and 207 ps against the new 200 ps transition
+  limit, beside the 'tool:' row. The power goal of at most 130 mW for the
+  engine passed on the build just before the last two layout fixes (160.0
+  mW in release 1.1); on the final build the check was stopped before it
+  ended. The clocks check, which waits for the two timing audits, was not
+  run.
+* Flat timing passes in both modes at SS and FF. The clock report passes
+  but for one item: the top's own clk_div2 to clk_core crossing pairs reach
+  -119 ps at SS (at most 100).
+
+Release 1.2 is not made yet: its release run, the whole top sign-off and
+the views are still to come.
+
+### Release 1.1
+
 Release 1.1 is built from commit `acb7ace`. Its release run (`runs/19`)
 ran `make signoff` and then `make views` in a clean clone of that commit,
 with an empty build folder and eight threads. Every figure below comes
