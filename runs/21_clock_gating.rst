@@ -287,3 +287,10 @@ Open
 * The top's branches to the eight lanes are not built matched by
   construction, and the reference gap of release 1.1 is not measured on
   this build.
+
+Pictures
+--------
+
+``21_bde_lane_final.png`` and ``21_bde_final.png`` are the final pictures
+of the gated lane and top, written by the flow's picture steps of this
+run.
