@@ -266,7 +266,7 @@ Project checks
      - pass: the lane's 8 chains (845 to 847 and 840 flops, as before) and
        the top's 80
    * - CI (``.ci/run`` on a clean clone, empty HOME)
-     - pass, 301 s
+     - pass, 307 s on a clean clone of ``4d42a21``
 
 Open
 ----
