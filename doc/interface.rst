@@ -194,6 +194,9 @@ Top ports
      - lane edge
      - read data, ``BANK_READ_LATENCY`` (2) cycles after ``bank_mem_rd``
 
+Once ``host_out_valid`` or ``stg_req_valid`` is high, it and its beat stay
+unchanged until the beat moves.
+
 The cluster takes its read data straight from the bank. The same bank
 output is wired to ``bank_mem_rdata``, from which the lane takes the data of
 host reads.
@@ -282,11 +285,16 @@ and so on, ``bank_up``), and these others:
      - 1
      - clk_div2
      - write acknowledgement (1) or read data (0)
-   * - ``spine_rsp_pair``, ``spine_rsp_mask[1:0]``, ``spine_rsp_tag[4:0]``, ``spine_rsp_gen``, ``spine_rsp_row[7:0]``
+   * - ``spine_rsp_pair``, ``spine_rsp_mask[1:0]``, ``spine_rsp_tag[4:0]``, ``spine_rsp_gen``
      - out
      -
      - clk_div2
      - as in the request; the mask gives the words acknowledged or returned
+   * - ``spine_rsp_row[7:0]``
+     - out
+     - 8
+     - clk_div2
+     - the request's row in a read response, 0 in a write acknowledgement
    * - ``spine_rsp_data[127:0]``
      - out
      - 128
@@ -296,19 +304,23 @@ and so on, ``bank_up``), and these others:
      - in
      - 8
      - clk_div2
-     - design occupancy of the lane's four banks in two consecutive future steps
+     - design occupancy of the lane's four banks in two consecutive future steps; bit *i* is bank *i* in the earlier step, bit *i*\ +4 bank *i* in the later step
 
 A read request returns exactly one response beat, with the request's mask,
 once every word in it has been read. A write request returns one
 acknowledgement for each word (mask with one bit set) when that word has
 been written to the bank. The lane never reorders two accesses to one word.
-Accesses to different words may complete in any order.
+Accesses to different words may complete in any order. While
+``spine_rsp_ready`` is low a response beat may be withdrawn or replaced;
+each response still moves exactly once.
 
 The lane's request queue holds 16 words, and its gearbox holds up to three
 more request beats ahead of the queue. Outside a reset, a word leaves the
-queue only once it has been written or read. With every step forecast busy
-and no design access, the lane therefore takes exactly 19 one-word request
-beats, after which ``spine_req_ready`` stays low.
+queue only once it has been written or read. A read beat also holds one of
+``QUEUE_DEPTH``/2 read slots until its data is sent. With every step
+forecast busy and no design access, the lane therefore takes exactly 19
+one-word write beats, or 11 read beats, after which ``spine_req_ready``
+stays low.
 
 Address map
 -----------
@@ -478,8 +490,8 @@ taken in.
      - status
      - status
    * - 4
-     - target logical address
-     - target logical address
+     - ``TARGET_ADDR`` as it is when the reply is built
+     - ``TARGET_ADDR`` as it is when the reply is built
    * - 5, 6
      - transaction ID
      - transaction ID
@@ -537,8 +549,8 @@ lane a ``clk_div2`` cycle for each bank pair. Lanes that wait together take
 their turns in round-robin order, starting with the lane after the one
 served last. For example, after a read of lane 7 alone, data of all eight
 lanes that arrives in the same cycle is written in the order of lanes 0 to
-7. A read of lanes 0 to 3 then has its reply as early as a read of lanes 4
-to 7 does after a read of lane 3 alone.
+7. A read of lanes 0 to 3 then has its reply within one ``clk_div4`` cycle
+of a read of lanes 4 to 7 after a read of lane 3 alone.
 
 Host and design on one word
 ---------------------------
@@ -593,6 +605,10 @@ because the design always wins, a wrong forecast costs a retry but never
 data. After ``sched_start``, or a write to ``SCHED_LENGTH`` or to the slot
 model, the forecast may be wrong for up to 32 steps.
 
+A host access to a bank that the slot model marks busy in every step never
+completes and holds its entry and region until a reset, so the host must
+give every bank that it accesses a free step.
+
 Staging memory port
 -------------------
 
@@ -612,7 +628,8 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:2]``. Only 32-bit accesses
 (``ahb_hsize`` = 2) are legal. An access with another size, to an address
 not listed, or to a register whose domain is in reset ends with a two-cycle
-ERROR response. Counters saturate at 0xFFFF and clear when written.
+ERROR response. A write to ``ID`` or ``STATUS`` is ignored and ends OKAY.
+Counters saturate at 0xFFFF and clear when written.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +663,7 @@ ERROR response. Counters saturate at 0xFFFF and clear when written.
      - RW
      - 0x800
      - clk_fab
-     - bits 11:0, schedule length in steps, 1 to 2,048; other values are taken as 2,048
+     - bits 11:0, schedule length in steps, 1 to 2,048; other values are taken as 2,048, and reads return the value written
    * - 0x010
      - ``STATUS``
      - R
@@ -680,17 +697,22 @@ ERROR response. Counters saturate at 0xFFFF and clear when written.
 
 A write to ``TARGET_ADDR``, ``KEY`` or ``SCHED_LENGTH`` holds
 ``ahb_hreadyout`` low until the divided domain has taken the new value, so
-that a packet sent after the write completes sees it. A read or clear of a
-counter waits for the divided domain in the same way.
+that a packet sent after the write completes sees it. During a
+divided-domain reset such a write ends at once, and the value is sent
+across when the reset ends. A read or clear of a counter waits for the
+divided domain in the same way.
 
 Resets
 ------
 
 Each reset input asserts asynchronously and is released inside the engine
-through a synchronizer in its own domain and two more registers. A port
-stops accepting transfers within four cycles of its own clock after its
-domain's reset input falls. ``host_phase`` and ``stg_phase`` are valid in
-every cycle outside a core-domain reset. While a
+through a synchronizer in its own domain and two more registers. Each reset
+input must be held low for at least eight cycles of its domain's slowest
+port clock (``clk_core``, ``clk_div4``, ``clk_fab``). A port stops accepting
+transfers within four cycles of its own clock after its domain's reset input
+falls (six ``clk_core`` cycles for the bank ports and ``bank_up``).
+``host_phase`` and ``stg_phase`` are valid in every cycle, also in a
+core-domain reset alone, and can move only in a joint reset. While a
 domain is in reset its ports accept nothing: ``host_in_ready`` and
 ``host_out_valid`` are low in a divided-domain reset, ``stg_req_valid`` and
 ``stg_rsp_ready`` too, the AHB slave answers ERROR for that domain, and in
