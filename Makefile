@@ -7,6 +7,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tests/infra/infra.mk
 include tests/lane/lane_ports.mk
+include tests/faults/faults.mk
 include models/model.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
@@ -21,6 +22,7 @@ help:
 	@echo "make model     protocol and pipeline models (needs the rumur package)"
 	@echo "make bench     every testbench run in the simulator; bench-verilator in Verilator"
 	@echo "make lane-port-bench  the lane's port testbench in the simulator; collector-proof the collector equivalence proof"
+	@echo "make fault-bench  the benches of the faults mended after the RTL freeze"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's scripts"
 	@echo "make views     the hand-off views of both final levels and the crossing report, in build/views"
 
@@ -29,7 +31,7 @@ help:
 test:
 	$(MAKE) -j4 test-function test-lane-flow test-early
 
-test-function: test-function-lane test-function-top coverage-toggles
+test-function: test-function-lane test-function-top coverage-toggles fault-bench
 
 # The design descriptions must match the RTL file lists.
 test-designs:

@@ -180,8 +180,9 @@ package `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the CI checks: sign-off of the RTL, testbench and mutants on both levels, the lane flow through global placement with its constraint, supply and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
+| `make test` | the CI checks: sign-off of the RTL, testbench and mutants on both levels, the fault benches (`make fault-bench`), the lane flow through global placement with its constraint, supply and floorplan checks, equivalence of that netlist with the RTL, and the early sign-off of both levels |
 | `make bench` | the twelve testbench runs in the simulator (`make bench-verilator` in Verilator) |
+| `make fault-bench` | one bench for each fault mended after the RTL freeze, in `tests/faults/` |
 | `make model` | the message and lane pipeline models |
 | `make signoff` | every level from a clean checkout to GDS with eight threads, the sign-off command on each level, then the project's own checks: flat timing, the clock report, the SLVT share, the scan shift and four-state simulations, and the top floorplan and constraint checks |
 | `make views` | the hand-off views in `build/views`: the top's GDS with the lane's and the kit's cells, the lane's GDS, LEF and Liberty at SS, TT and FF, the final netlists of both levels with and without supply pins, SPEF of both levels at each corner, the SDC of both modes of both levels as written and with each budget's reference pin resolved, the crossing report, and a manifest |
