@@ -188,15 +188,17 @@ module bde_lane_crossbar
     end
   end
 
+  // A load goes ahead of the core-reset clear, because slot rows are still
+  // taken in a core reset and only a lane beat may be dropped.
   always_ff @(posedge clk_div2) begin
     if (div_reset) begin
       pending_valid <= 1'b0;
       pending_destination <= '0;
-    end else if (core_reset_div && !pending_to_slot) begin
-      pending_valid <= 1'b0;
     end else if (to_pending) begin
       pending_valid <= 1'b1;
       pending_destination <= destination;
+    end else if (core_reset_div && !pending_to_slot) begin
+      pending_valid <= 1'b0;
     end else if (pending_moves || slot_push) begin
       pending_valid <= 1'b0;
     end
