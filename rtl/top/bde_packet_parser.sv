@@ -3,7 +3,8 @@
 // entry, and the data of an executing write is shifted into address-aligned
 // rows for the write buffer while its data CRC is accumulated. A write is
 // finished at its last beat, or one cycle later when its final row is only
-// complete after the packet, and host_in_ready is held low for that cycle.
+// complete after the packet, and that row is written while the next packet's
+// first beat is decoded.
 module bde_packet_parser
   import bde_pkg::*;
 (
@@ -91,7 +92,13 @@ module bde_packet_parser
   logic         entry_ok;
   logic         write_region_ok;
   logic         reply_region_ok;
-  logic         flush_block;
+  logic         offer_seen;
+  logic         offer_checked;
+  logic         offer_takes_write;
+  logic         offer_takes_reply;
+  logic         region_ok;
+  logic         decode_hold;
+  logic         decode_valid;
 
   // current packet
   logic         packet_write;
@@ -117,21 +124,8 @@ module bde_packet_parser
   assign entries_used = tail - table_head;
   assign pending_first = beat_valid && beat_first;
   assign entry_ok = ({1'b0, entries_used} + {6'b0, pending_first}) < 7'd32;
-  assign write_region_ok = pending_first ? |(write_free & (write_free - 7'd1)) : |write_free;
-  assign reply_region_ok = pending_first ? |(reply_free & (reply_free - 7'd1)) : |reply_free;
-
-  // A last beat whose final row completes after it blocks the port for one
-  // cycle, so the flush row never meets the next packet in the decoder.
-  always_comb begin
-    flush_block = 1'b0;
-    if (beat_valid && beat_last) begin
-      if (beat_first) begin
-        flush_block = beat_data[21];
-      end else begin
-        flush_block = packet_write && ({1'b0, beat_index} + {6'b0, packet_row_offset} < {1'b0, packet_rows});
-      end
-    end
-  end
+  assign write_region_ok = |write_free;
+  assign reply_region_ok = |reply_free;
 
   // The reset, cfg_ready and the table's write to the reply buffer are
   // clk_div2 flops, so they are retimed into clk_div4 first to keep
@@ -146,25 +140,26 @@ module bde_packet_parser
     info_free <= !info_busy;
   end
 
-  assign host_in_ready = port_open && !flush_block
-                         && (in_packet || (entry_ok && write_region_ok && reply_region_ok
-                                           && info_free && !pending_first && !alloc_valid));
+  assign host_in_ready = port_open && !decode_hold
+                         && (in_packet || (entry_ok && region_ok && info_free && !pending_first && !alloc_valid));
   assign accept = host_in_valid && host_in_ready;
 
   // input register
   always_ff @(posedge clk_div4) begin
     if (div_reset) begin
       beat_valid <= 1'b0;
+      offer_seen <= 1'b0;
+      offer_checked <= 1'b0;
       in_packet <= 1'b0;
       port_index <= '0;
       beat_first <= 1'b0;
-      beat_last <= 1'b0;
       beat_index <= '0;
     end else begin
-      beat_valid <= accept;
+      beat_valid <= accept || decode_hold;
+      offer_seen <= host_in_valid && !in_packet && !accept && !decode_hold;
+      offer_checked <= offer_seen && host_in_valid && !accept;
       if (accept) begin
         beat_first <= !in_packet;
-        beat_last <= host_in_last;
         beat_index <= in_packet ? port_index : 6'd0;
         in_packet <= !host_in_last;
         if (host_in_last) begin
@@ -178,10 +173,14 @@ module bde_packet_parser
     end
   end
 
-  // read only while beat_valid, so loaded every cycle
+  // Loaded in every cycle except while the decoder holds its beat, so a
+  // first beat that waits at the port is seen here and checked below.
   always_ff @(posedge clk_div4) begin
-    beat_data <= host_in_data;
-    beat_bytes <= host_in_bytes;
+    if (!decode_hold) begin
+      beat_data <= host_in_data;
+      beat_last <= host_in_last;
+      beat_bytes <= host_in_bytes;
+    end
   end
 
   // header fields of the first beat
@@ -274,6 +273,21 @@ module bde_packet_parser
   assign header_executing = header_status == STATUS_OK[3:0];
   assign header_region = header_write ? lowest_free(write_free) : lowest_free(reply_free);
 
+  // An executing write takes a write region and an executing read a reply
+  // region. While both buffers have one free, any first beat is taken.
+  // Otherwise a waiting first beat is checked from its copy in beat_data, and
+  // the registered result lets it in from the second cycle after it was first
+  // offered. This keeps host_in_data and the header checks off host_in_ready,
+  // and relies on the host holding a beat until it is taken.
+  always_ff @(posedge clk_div4) begin
+    offer_takes_write <= !header_discard && header_executing && header_write;
+    offer_takes_reply <= !header_discard && header_executing && !header_write;
+  end
+
+  assign region_ok = (write_region_ok && reply_region_ok)
+                     || (offer_checked && (write_region_ok || !offer_takes_write)
+                                       && (reply_region_ok || !offer_takes_reply));
+
   // rows, units and the position of the data CRC
   assign span = {6'b0, header_address[4:0]} + length - 11'd1;
   assign words = 8'(({8'b0, header_address[2:0]} + length - 11'd1) >> 3) + 8'd1;
@@ -317,21 +331,31 @@ module bde_packet_parser
   logic [511:0] window;
   logic [255:0] aligned;
 
-  // In the flush cycle the upper half is not part of the packet, but those
-  // bytes lie past the last byte enable, so they are never used.
+  // A flush row keeps its own packet's shift while the next packet's first
+  // beat is decoded. The upper half of its window is not part of the packet,
+  // but those bytes lie past the last byte enable, so they are never used.
   assign window = {beat_data, previous_data};
-  assign aligned = 256'(window >> {current_shift, 3'b0});
+  assign aligned = 256'(window >> {flush_pending ? packet_shift : current_shift, 3'b0});
 
   // row index of this beat
   logic [6:0] row_plus_one;
+  logic       first_row;
   logic       row_here;
 
   // At the first beat the row is written before the header checks are in,
   // to keep them off the buffer enable. It lands in a free region, so a
-  // packet that fails its checks leaves nothing that is read.
+  // packet that fails its checks leaves nothing that is read. A packet that
+  // takes no region can come in with none free, and then nothing is written.
   assign row_plus_one = {1'b0, beat_index} + {6'b0, current_row_offset};
-  assign row_here = use_header ? (header_write && header_address[4:0] > 5'd16)
-                  : (packet_write && row_plus_one <= {1'b0, packet_rows});
+  assign first_row = header_write && header_address[4:0] > 5'd16 && write_region_ok;
+  assign row_here = use_header ? first_row : (packet_write && row_plus_one <= {1'b0, packet_rows});
+
+  // The final row of a write is written in the next cycle, when the next
+  // packet's first beat can be in decode. A first beat that writes a row or
+  // ends a write of its own is then held in the input register for one
+  // cycle, and the port with it.
+  assign decode_hold = flush_pending && use_header && (first_row || (header_write && beat_last));
+  assign decode_valid = beat_valid && !decode_hold;
 
   // The buffer takes the row in the first half of this cycle.
   assign row_valid = (beat_valid && row_here) || flush_pending;
@@ -394,7 +418,7 @@ module bde_packet_parser
   // decode
   logic new_entry;
 
-  assign new_entry = beat_valid && beat_first && !header_discard;
+  assign new_entry = decode_valid && beat_first && !header_discard;
 
   always_ff @(posedge clk_div4) begin
     if (div_reset) begin
@@ -411,8 +435,8 @@ module bde_packet_parser
     end else begin
       alloc_valid <= new_entry;
       evt_command <= new_entry;
-      evt_discard <= beat_valid && beat_first && header_discard;
-      evt_header_crc_error <= beat_valid && beat_first && !header_short && header_crc_bad;
+      evt_discard <= decode_valid && beat_first && header_discard;
+      evt_header_crc_error <= decode_valid && beat_first && !header_short && header_crc_bad;
       end_valid <= 1'b0;
 
       // new entry
@@ -428,7 +452,7 @@ module bde_packet_parser
       end
 
       // packet state for the following beats
-      if (beat_valid && beat_first) begin
+      if (decode_valid && beat_first) begin
         packet_write <= current_write;
         packet_verify <= header_verify;
         packet_tag <= tail[4:0];
@@ -441,7 +465,7 @@ module bde_packet_parser
       end
 
       // data beat
-      if (beat_valid && current_write) begin
+      if (decode_valid && current_write) begin
         crc_state <= crc_next;
         if (beat_last) begin
           if (final_flush) begin
@@ -458,7 +482,7 @@ module bde_packet_parser
         end
       end
 
-      if (beat_valid && beat_last) begin
+      if (decode_valid && beat_last) begin
         packet_write <= 1'b0;
       end
 
