@@ -1,8 +1,10 @@
 // Divide-by-two and divide-by-four clocks from clk_core, with their phase flags.
 // Each divided clock is clk_core gated by an enable that changes on the falling
-// edge, so its rising edges are clk_core rising edges (high for half a clk_core
-// cycle). The counter is cleared once, in the first cycle of a joint reset, and
-// runs through every reset after that.
+// edge, so its rising edges are clk_core rising edges and it is high for half a
+// cycle. The counter and the flags restart once, in the first cycle of a joint
+// reset, and run through every reset after that. A gate lets an edge through
+// only a whole period after its last one, so right after a restart one edge of
+// each clock can be held back while its flag runs ahead.
 module bde_clock_divider (
   input  logic clk_core,
   input  logic rst_core_n,
@@ -10,11 +12,11 @@ module bde_clock_divider (
   output logic clk_div2,
   output logic clk_div4,
   output logic div2_phase,
-  output logic div4_phase
+  output logic div4_phase,
+  output logic joint_reset
 );
 
   logic joint_reset_n;
-  logic joint_reset;
   logic joint_seen;
   logic div2_state;
   logic div4_state;
@@ -22,6 +24,8 @@ module bde_clock_divider (
   logic div4_next;
   logic div2_enable;
   logic div4_enable;
+  logic div4_enable_last;
+  logic div4_enable_earlier;
   logic div2_gated;
   logic div4_gated;
 
@@ -56,16 +60,21 @@ module bde_clock_divider (
     div4_state <= div4_next;
   end
 
-  // phase flags, high in the cycle that ends with a divided rising edge
+  // phase flags
   always_ff @(posedge clk_core) begin
     div2_phase <= !div2_next;
     div4_phase <= !div2_next && !div4_next;
   end
 
   // gate enables, changed only while clk_core is low
+  // An enable stays low if an edge went through in the last cycle (clk_div2)
+  // or the last three (clk_div4). This keeps the restart of the flags from
+  // shortening a period.
   always_ff @(negedge clk_core) begin
-    div2_enable <= div2_phase;
-    div4_enable <= div4_phase;
+    div2_enable <= div2_phase && !div2_enable;
+    div4_enable <= div4_phase && !(div4_enable || div4_enable_last || div4_enable_earlier);
+    div4_enable_last <= div4_enable;
+    div4_enable_earlier <= div4_enable_last;
   end
 
   // A gate rather than a flop drives each divided clock, so that its edges

@@ -69,6 +69,7 @@ module bde
   logic clk_div2;
   logic clk_div4;
   logic clk_fab_tree;
+  logic joint_reset;
 
   bde_clocks u_clocks (
     .clk_core     (clk_core),
@@ -80,13 +81,15 @@ module bde
     .clk_div4     (clk_div4),
     .clk_fab      (clk_fab_tree),
     .host_phase   (host_phase),
-    .stg_phase    (stg_phase)
+    .stg_phase    (stg_phase),
+    .joint_reset  (joint_reset)
   );
 
   // resets
   logic             core_reset;
   logic             div_reset;
   logic             fab_reset;
+  logic             fab_held;
   logic             core_reset_div;
   logic             core_reset_fab;
   logic             div_reset_fab;
@@ -101,9 +104,11 @@ module bde
     .rst_core_n      (rst_core_n),
     .rst_div_n       (rst_div_n),
     .rst_fab_n       (rst_fab_n),
+    .joint_reset     (joint_reset),
     .core_reset      (core_reset),
     .div_reset       (div_reset),
     .fab_reset       (fab_reset),
+    .fab_held        (fab_held),
     .core_reset_div  (core_reset_div),
     .core_reset_fab  (core_reset_fab),
     .div_reset_fab   (div_reset_fab),
@@ -129,6 +134,7 @@ module bde
     .clk_div2             (clk_div2),
     .clk_div4             (clk_div4),
     .fab_reset            (fab_reset),
+    .fab_held             (fab_held),
     .div_reset            (div_reset),
     .core_reset_fab       (core_reset_fab),
     .div_reset_fab        (div_reset_fab),

@@ -9,7 +9,8 @@ module bde_clocks (
   output logic clk_div4,
   output logic clk_fab,
   output logic host_phase,
-  output logic stg_phase
+  output logic stg_phase,
+  output logic joint_reset
 );
 
   logic clk_div2_functional;
@@ -22,7 +23,8 @@ module bde_clocks (
     .clk_div2   (clk_div2_functional),
     .clk_div4   (clk_div4_functional),
     .div2_phase (stg_phase),
-    .div4_phase (host_phase)
+    .div4_phase (host_phase),
+    .joint_reset (joint_reset)
   );
 
   // clk_core drives every tree in mode shift

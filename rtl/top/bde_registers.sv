@@ -8,6 +8,7 @@ module bde_registers (
   input  logic        clk_div2,
   input  logic        clk_div4,
   input  logic        fab_reset,
+  input  logic        fab_held,
   input  logic        div_reset,
   input  logic        core_reset_fab,
   input  logic        div_reset_fab,
@@ -48,13 +49,16 @@ module bde_registers (
   localparam logic [7:0] KEY_RESET = 8'h00;
   localparam logic [11:0] SCHED_LENGTH_RESET = 12'h800;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     BUS_IDLE,
     BUS_ERROR_FIRST,
     BUS_ERROR_SECOND,
     BUS_CONFIG_DATA,
     BUS_CONFIG_WAIT,
-    BUS_COUNTER_WAIT
+    BUS_COUNTER_WAIT,
+    BUS_RESET_FIRST,
+    BUS_RESET_SECOND,
+    BUS_RESET_WAIT
   } bus_state_t;
 
   // handshake resets, each side with the other side's reset
@@ -175,7 +179,14 @@ module bde_registers (
   bus_state_t  bus_state;
   bus_state_t  bus_next;
   logic        accept;
+  logic        fab_held_sampled;
+  logic        replay;
+  logic        request;
+  logic [9:0]  held_index;
+  logic        held_write;
+  logic [2:0]  held_size;
   logic [9:0]  address_index;
+  logic        write;
   logic        size_legal;
   logic        is_config;
   logic        is_counter;
@@ -183,14 +194,31 @@ module bde_registers (
   logic [31:0] status_value;
   logic [31:0] read_value;
   logic        load_read;
+  logic        data_phase_busy;
 
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1] && (bus_state == BUS_IDLE || bus_state == BUS_ERROR_SECOND);
-  assign address_index = ahb_haddr[11:2];
-  assign size_legal = ahb_hsize == 3'b010;
+
+  // An address phase taken in a fabric reset is answered with ERROR if
+  // fab_held is still high at the second edge after it, because the pin was
+  // then low when the address was taken. Otherwise it is carried out once
+  // fab_reset falls. fab_held is asserted asynchronously, so we register it
+  // before the state machine reads it.
+  always_ff @(posedge clk_fab) begin
+    fab_held_sampled <= fab_held;
+  end
+
+  assign replay = bus_state == BUS_RESET_WAIT && !fab_held_sampled && !fab_reset;
+  assign request = (accept && !fab_reset) || replay;
+
+  // decode
+  assign address_index = replay ? held_index : ahb_haddr[11:2];
+  assign write = replay ? held_write : ahb_hwrite;
+  assign size_legal = (replay ? held_size : ahb_hsize) == 3'b010;
   assign is_config = address_index >= INDEX_TARGET_ADDR && address_index <= INDEX_SCHED_LENGTH;
   assign is_counter = address_index > INDEX_STATUS && address_index <= INDEX_LAST_COUNTER;
   assign status_value = {29'd0, write_pending || resend_pending || config_needed_fab || !config_idle, div_reset_fab, core_reset_fab};
   assign counter_start = bus_state == BUS_COUNTER_WAIT && counter_idle && !counter_started;
+  assign data_phase_busy = bus_state == BUS_CONFIG_DATA || bus_state == BUS_CONFIG_WAIT || bus_state == BUS_COUNTER_WAIT;
 
   always_comb begin
     case (address_index)
@@ -203,6 +231,7 @@ module bde_registers (
     endcase
   end
 
+  // next state
   always_comb begin
     bus_next = bus_state;
     load_read = 1'b0;
@@ -221,40 +250,51 @@ module bde_registers (
           bus_next = BUS_IDLE;
         end
       end
+      BUS_RESET_FIRST: bus_next = BUS_RESET_SECOND;
+      BUS_RESET_SECOND: bus_next = BUS_RESET_WAIT;
+      BUS_RESET_WAIT: begin
+        if (fab_held_sampled) begin
+          bus_next = BUS_ERROR_FIRST;
+        end
+      end
       default: bus_next = BUS_IDLE;
     endcase
-    if (accept) begin
+    if (fab_reset && data_phase_busy) begin
+      bus_next = BUS_ERROR_FIRST;
+    end
+    if (accept && fab_reset) begin
+      bus_next = BUS_RESET_FIRST;
+    end else if (request) begin
       if (!size_legal || address_index > INDEX_LAST_COUNTER) begin
         bus_next = BUS_ERROR_FIRST;
       end else if (is_counter) begin
         bus_next = div_reset_fab ? BUS_ERROR_FIRST : BUS_COUNTER_WAIT;
-      end else if (is_config && ahb_hwrite) begin
+      end else if (is_config && write) begin
         bus_next = BUS_CONFIG_DATA;
       end else begin
         bus_next = BUS_IDLE;
-        load_read = !ahb_hwrite;
+        load_read = !write;
       end
     end
   end
 
+  // The state has no reset, because an access can be taken in any cycle of
+  // a fabric reset. An unknown state at power-on takes the default branch.
   always_ff @(posedge clk_fab) begin
-    // The slave shows no ready while its own domain is in reset, so that the
-    // first access after the reset is taken in the first cycle that shows it.
-    if (fab_reset) begin
-      bus_state <= BUS_IDLE;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
-    end else begin
-      bus_state <= bus_next;
-      ahb_hreadyout <= bus_next == BUS_IDLE || bus_next == BUS_ERROR_SECOND;
-      ahb_hresp <= bus_next == BUS_ERROR_FIRST || bus_next == BUS_ERROR_SECOND;
-    end
+    bus_state <= bus_next;
+    ahb_hreadyout <= bus_next == BUS_IDLE || bus_next == BUS_ERROR_SECOND;
+    ahb_hresp <= bus_next == BUS_ERROR_FIRST || bus_next == BUS_ERROR_SECOND;
   end
 
   always_ff @(posedge clk_fab) begin
-    if (accept) begin
+    if (accept && fab_reset) begin
+      held_index <= ahb_haddr[11:2];
+      held_write <= ahb_hwrite;
+      held_size <= ahb_hsize;
+    end
+    if (request) begin
       config_index <= address_index[1:0];
-      counter_clear <= ahb_hwrite;
+      counter_clear <= write;
       counter_index <= 2'(address_index - INDEX_STATUS - 10'd1);
     end
     if (fab_reset) begin

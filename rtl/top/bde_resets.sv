@@ -13,9 +13,11 @@ module bde_resets
   input  logic             rst_core_n,
   input  logic             rst_div_n,
   input  logic             rst_fab_n,
+  input  logic             joint_reset,
   output logic             core_reset,
   output logic             div_reset,
   output logic             fab_reset,
+  output logic             fab_held,
   output logic             core_reset_div,
   output logic             core_reset_fab,
   output logic             div_reset_fab,
@@ -51,6 +53,8 @@ module bde_resets
     .reset_in_n (rst_fab_n),
     .reset_out  (fab_synced)
   );
+
+  assign fab_held = fab_synced;
 
   // divided domain
   logic div_lanes_first;
@@ -146,12 +150,16 @@ module bde_resets
   // host_up falls four clk_core cycles after div_reset, on or after the
   // clk_div4 edge at which the host port registers take the reset. A beat
   // that moves on that edge is then part of what the host drops.
+  // stg_up also falls on the first edge of a joint reset, where the phase
+  // flags restart and can run ahead of the divided clocks for a few cycles.
+  // host_up cannot, since host_in_ready is a clk_div4 register that stays
+  // high until the next divided edge and a host may still send then.
   logic host_down;
 
   always_ff @(posedge clk_core) begin
     host_down <= div_lanes_first;
     host_up <= !host_down;
-    stg_up <= !div_reset;
+    stg_up <= !div_reset && !joint_reset;
   end
 
 endmodule

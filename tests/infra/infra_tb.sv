@@ -18,6 +18,7 @@ module infra_tb;
   logic clk_fab;
   logic host_phase;
   logic stg_phase;
+  logic joint_reset;
 
   bde_clocks u_clocks (
     .clk_core     (clk_core),
@@ -29,12 +30,14 @@ module infra_tb;
     .clk_div4     (clk_div4),
     .clk_fab      (clk_fab),
     .host_phase   (host_phase),
-    .stg_phase    (stg_phase)
+    .stg_phase    (stg_phase),
+    .joint_reset  (joint_reset)
   );
 
   logic             core_reset;
   logic             div_reset;
   logic             fab_reset;
+  logic             fab_held;
   logic             core_reset_div;
   logic             core_reset_fab;
   logic             div_reset_fab;
@@ -51,9 +54,11 @@ module infra_tb;
     .rst_core_n      (rst_core_n),
     .rst_div_n       (rst_div_n),
     .rst_fab_n       (rst_fab_n),
+    .joint_reset     (joint_reset),
     .core_reset      (core_reset),
     .div_reset       (div_reset),
     .fab_reset       (fab_reset),
+    .fab_held        (fab_held),
     .core_reset_div  (core_reset_div),
     .core_reset_fab  (core_reset_fab),
     .div_reset_fab   (div_reset_fab),
@@ -84,6 +89,7 @@ module infra_tb;
     .clk_div2             (clk_div2),
     .clk_div4             (clk_div4),
     .fab_reset            (fab_reset),
+    .fab_held             (fab_held),
     .div_reset            (div_reset),
     .core_reset_fab       (core_reset_fab),
     .div_reset_fab        (div_reset_fab),
@@ -119,20 +125,24 @@ module infra_tb;
   endtask
 
   // phase flags against the divided clocks
+  // The flags restart in a joint reset a few cycles ahead of the divided
+  // clocks, so they are judged only outside one.
   int phase_errors = 0;
   int div2_edges = 0;
 
   logic div2_expected;
   logic div4_expected;
+  logic phase_judged;
 
   always @(negedge clk_core) begin
     div2_expected = stg_phase;
     div4_expected = host_phase;
+    phase_judged = joint_reset === 1'b0;
   end
 
   always @(posedge clk_core) begin
     #10;
-    if (!$isunknown({div2_expected, div4_expected}) && (clk_div2 !== div2_expected || clk_div4 !== div4_expected)) begin
+    if (phase_judged && !$isunknown({div2_expected, div4_expected}) && (clk_div2 !== div2_expected || clk_div4 !== div4_expected)) begin
       phase_errors++;
     end
   end
@@ -354,7 +364,7 @@ module infra_tb;
     // fabric reset alone
     rst_fab_n <= 1'b0;
     repeat (6) @(posedge clk_fab);
-    expect_true(!ahb_hreadyout, "hreadyout high in a fabric reset");
+    expect_true(ahb_hreadyout && !ahb_hresp, "hreadyout low or hresp high with no access in a fabric reset");
     rst_fab_n <= 1'b1;
     read_expect(12'h000, 32'h52424445, "ID right after a fabric reset");
     wait_config("fabric reset");

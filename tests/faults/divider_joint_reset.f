@@ -1,0 +1,8 @@
+rtl/common/bde_pkg.sv
+rtl/common/bde_sync.sv
+rtl/common/bde_reset_sync.sv
+rtl/common/bde_clock_mux.sv
+rtl/common/bde_clock_divider.sv
+rtl/top/bde_clocks.sv
+rtl/top/bde_resets.sv
+tests/faults/divider_joint_reset_tb.sv
