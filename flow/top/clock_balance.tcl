@@ -16,6 +16,29 @@ proc branch_driver {pattern} {
   error "no clock branch driver $pattern"
 }
 
+# Weak tree buffers
+# The tree builder balances with BUFx4f and BUFx6f, also high in a tree,
+# where one build clocked an eighth of clk_div2's registers 40 ps
+# late behind a BUFx4f whose loads saw 88 ps of clock slew at SS. Each tree
+# buffer whose loads see more than 72 ps (90% of the clock-path limit) on
+# the extracted wires becomes a BUFx12f before the branches are measured.
+set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}} continue
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+  }
+  if {$worst > 72} {
+    puts [format "weak tree buffer %s (%s): %.1f ps at its loads" [$inst getName] [[$inst getMaster] getName] $worst]
+    $inst swapMaster $strong_buffer
+    incr upsized
+  }
+}
+puts "weak tree buffers: $upsized made BUFx12f"
+
 set lane_core_pins [get_pins u_lane*/clk_core]
 set lane_div2_pins [get_pins u_lane*/clk_div2]
 set core_registers {}

@@ -69,8 +69,8 @@ $inverter setPlacementStatus PLACED
 # test inputs of the muxes sit on the divider branch, which keeps mode
 # shift close to mode func.
 # The port budgets count from the mean arrival of every clk_core register
-# of the top, so the divider keeps only four flops off the register tree:
-# the two phase flags and the two falling-edge enable flops behind the
+# of the top, so the divider keeps only six flops off the register tree:
+# the two phase flags and the four falling-edge enable flops behind the
 # inverter, which sit on a phase branch of their own (see "Phase branch"
 # below). The divider's reset stages and counter are ordinary clk_core
 # registers on the register tree.
@@ -284,16 +284,16 @@ delay_to [$core_buffer getName] $core_registers $core_target core
 # uncertainty and the derates. On the register tree they would miss that
 # by about 300 ps, and with the phase flags there as well the half cycle
 # from flag to enable failed both ways in a trial build (gating -30 ps,
-# enable setup -7 ps at SS). The four flops go on one branch, aimed
+# enable setup -7 ps at SS). The six flops go on one branch, aimed
 # phase_delay (clock_targets.tcl) after the gates' clk_core: the gating
-# check keeps about 100 ps at SS, and the four pull the mean of the top's
-# clk_core registers by about a quarter of what the nine root flops of
+# check keeps about 100 ps at SS, and the six pull the mean of the top's
+# clk_core registers by about a third of what the nine root flops of
 # before did. The phase flags take the counter from the register tree a
 # cycle later and the enables take the flags half a cycle later, both on
 # paths with hundreds of ps to spare.
 set phase_registers [get_pins {u_clocks.u_divider.div2_enable*/CLK u_clocks.u_divider.div4_enable*/CLK
   u_clocks.u_divider.div2_phase*/CLK u_clocks.u_divider.div4_phase*/CLK}]
-if {[llength $phase_registers] != 4} { error "expected the divider's four phase and enable flops, found [llength $phase_registers]" }
+if {[llength $phase_registers] != 6} { error "expected the divider's six phase and enable flops, found [llength $phase_registers]" }
 delay_to [$phase_buffer getName] $phase_registers \
   [expr {[latency [get_pins u_clocks.u_divider.u_div2_gate/A]] + $phase_delay}] phases
 delay_to u_clocks.u_div2_mux.u_buffer $div2_registers $divided_target div2

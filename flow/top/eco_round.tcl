@@ -26,7 +26,9 @@ set before [cell_states]
 # wires.
 global_route -start_incremental
 if {[info exists edits]} {
-  source $edits
+  foreach file $edits {
+    source $file
+  }
 } else {
   repair_hold 5
   if {[worst_slack -max] < 0} {

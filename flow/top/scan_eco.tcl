@@ -3,5 +3,5 @@
 set start flag_eco2
 set mode shift
 set stage scan_eco
-set edits [file dirname [info script]]/scan_tail.tcl
+set edits [list [file dirname [info script]]/scan_tail.tcl [file dirname [info script]]/slew_fix.tcl]
 source [file dirname [info script]]/eco_round.tcl

@@ -26,10 +26,11 @@ set_dont_touch [get_nets $bank_nets]
 
 # Divider enable paths
 # Each enable is launched on a rising edge and taken on the next falling
-# edge, so it has half a cycle of hold margin. With SS and FF loaded
-# together the divider's clock gets the slow latency at the fast corner as
-# well, and hold repair padded these paths by 380 ps until they missed
-# setup. Repair therefore skips their hold checks, which sign-off still
+# edge, so it has half a cycle of hold margin. The enables' own history
+# flops, falling edge to falling edge, share their short branch. With SS
+# and FF loaded together the divider's clock gets the slow latency at the
+# fast corner as well, and hold repair padded these paths by 380 ps until
+# they missed setup. Repair therefore skips their hold checks, which sign-off still
 # times one corner at a time. The final reports keep them.
 if {$start ne "final"} {
   set_false_path -hold -to [get_pins {u_clocks.u_divider.div2_enable*/D u_clocks.u_divider.div4_enable*/D}]

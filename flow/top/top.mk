@@ -103,7 +103,7 @@ $(eval $(call top_after_place,flag_eco2,bank_eco2,$$(call top_open_extract,bank_
 
 # fill, checks, final database, DEF, netlist, and the parasitics of the DEF
 TOP_final_EXTRA = flow/extract.tcl flow/via_resistance.tcl
-TOP_scan_eco_EXTRA = flow/top/eco_round.tcl flow/top/scan_tail.tcl
+TOP_scan_eco_EXTRA = flow/top/eco_round.tcl flow/top/scan_tail.tcl flow/top/slew_fix.tcl
 $(eval $(call top_after_place,scan_eco,flag_eco2,export CORNERS="SS FF" &&,scan_eco))
 $(eval $(call top_after_place,final,scan_eco,,final,&& $$(call top_open_extract,final) && mv $(TOP_BUILD)/final.open.spef $(TOP_BUILD)/final.spef))
 
