@@ -236,3 +236,46 @@ Changes after the RTL freeze
        replaces), bench, gatesim, mutants and coverage of the lane on the
        gated netlists, the scan-shift check, and the power check against
        the goals of 11.5 mW a lane and 130 mW for the engine (run 21).
+   * - Slot-model row in a core reset
+     - Fault report against the frozen RTL: a slot-model command in flight
+       during a core reset was never answered, and every later reply and
+       finally the command stream waited behind it.
+     - The crossbar's pending register loads a slot-model row ahead of the
+       core-reset clear.
+     - Fault bench ``slot_core_reset`` (87 reset points), bench
+       ``+test=reset_core``, ``+test=slot_model``.
+   * - Divider restart in a joint reset
+     - Same report: the divider's restart gave ``clk_div2`` and ``clk_div4``
+       a period of one to three ``clk_core`` cycles while the divided logic
+       was live, and ``host_phase`` and ``stg_phase`` broke their periods
+       while ``host_up`` and ``stg_up`` were high.
+     - The flags still restart at the first edge, but each gate lets an
+       edge through only a whole period after its last one, so a period is
+       stretched instead. ``stg_up`` falls at the restart. ``host_up`` does
+       not, because ``host_in_ready`` cannot fall before the next divided
+       edge, so ``host_phase`` can show one edge that does not come while
+       ``host_up`` is still high.
+     - Fault bench ``divider_joint_reset`` (kit cells, every phase), infra
+       bench, bench ``+test=reset_div``.
+   * - AHB slave in a fabric reset
+     - Same report: ``ahb_hreadyout`` was low through a fabric reset, an
+       access in the reset stalled the bus, and accesses just after it
+       ended OKAY without being carried out.
+     - The bus logic runs through the reset with ``ahb_hreadyout`` high.
+       An access taken while the pin is low ends with ERROR, one taken
+       after the release waits and is carried out.
+     - Fault bench ``ahb_fab_reset``, infra bench, bench
+       ``+test=reset_fab``.
+   * - First beat and regions
+     - Same report: a packet's first beat waited for a free region of both
+       buffers, so a read behind seven held writes was refused.
+     - A first beat waits only for the region that its packet takes,
+       decided from a registered check of the waiting beat.
+     - Fault bench ``first_beat_region``, bench ``+test=backpressure``.
+   * - Unaligned write rate
+     - Same report: 256-byte writes at offsets 1 to 16 took 9.98
+       ``clk_div4`` cycles a write.
+     - A write's last row is written while the next packet's first beat
+       is decoded, with no port cycle lost.
+     - Fault bench ``unaligned_write_rate`` (every offset, 8.97 to 8.98),
+       bench ``+test=workload``.

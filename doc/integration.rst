@@ -422,7 +422,7 @@ only on the edge at the end of a ``host_phase`` cycle. These are then
 four-cycle paths, of which the chip's side may use 1.69 ns. The staging
 port works the same way with ``stg_phase``, as two-cycle paths with 0.94 ns
 on the chip's side. The phase is taken from the outputs, not counted from
-reset, because the divider restarts at every power-on reset.
+reset, because the divider restarts at every joint reset.
 
 The budgets of these ports count from the mean of the divided clocks,
 which reach their registers 79 to 81 ps after the ``clk_core`` mean at SS
@@ -475,9 +475,13 @@ therefore still take a transfer in the first few cycles after its reset
 input falls, and logic outside should treat such a transfer like any other
 transfer that the reset cuts off.
 
-At power-on the divider is cleared once and then keeps running, and the
+At power-on the divider restarts once and then keeps running, and the
 core domain is released only after the divided reset has reached and
-cleared every lane. The top re-times both resets through the same number
+cleared every lane. The restart never shortens a divided period, but it
+can stretch one, and the phase flags can show an edge that does not come
+in the first few cycles (*Ratline-BDE interface*, section Resets). The
+chip must therefore count every host and staging transfer from its own
+assertion of a joint reset as lost. The top re-times both resets through the same number
 of registers to each lane, so all eight lanes leave reset in the same
 cycle. The number of cycles from the
 release of ``rst_core_n`` to ``bank_up`` is not fixed, because of the

@@ -168,7 +168,7 @@ Top ports
      - 1
      - clk_core
      - west, east
-     - low while the divided domain is in reset
+     - low while the divided domain is in reset; ``stg_up`` also from the first edge of a joint reset
    * - ``bank_up[7:0]``
      - out
      - 8
@@ -195,7 +195,10 @@ Top ports
      - read data, ``BANK_READ_LATENCY`` (2) cycles after ``bank_mem_rd``
 
 Once ``host_out_valid`` or ``stg_req_valid`` is high, it and its beat stay
-unchanged until the beat moves.
+unchanged until the beat moves. The host must do the same on the command
+stream: once ``host_in_valid`` is high, it and ``host_in_data``,
+``host_in_last`` and ``host_in_bytes`` stay unchanged until the beat is
+taken.
 
 The cluster takes its read data straight from the bank. The same bank
 output is wired to ``bank_mem_rdata``, from which the lane takes the data of
@@ -516,10 +519,14 @@ the same order once the reply (or, with no reply, the completion) has gone.
 The verified-write buffer and the read-reply buffer are each divided into
 seven regions of 36 rows of 32 bytes, enough for 1,024 bytes at any
 alignment. A write or read of the design memory, the slot model or the
-staging memory takes one region of its buffer from its header until its
-entry is freed. ``host_in_ready`` stays low at a packet's first beat until
-an entry and, where needed, a region are free, and may also drop within a
-packet while the buffer is being written. Nothing is lost or reordered by
+staging memory that executes (status 0 at its header) takes one region of
+its own buffer from its header until its entry is freed. A packet that is
+discarded or refused at its header (status 2, 3, 9 or 10) takes none.
+``host_in_ready`` stays low at a packet's first beat until an entry and the
+region that the packet takes, if any, are free, and may also drop within a
+packet while the buffer is being written. While both buffers have a free
+region, a first beat is taken at once. Otherwise it can be taken from the
+second ``clk_div4`` cycle after it is first offered. Nothing is lost or reordered by
 this backpressure. ``host_out_ready`` low holds the reply stream and, once
 the table is full, the command stream. ``stg_req_ready`` low holds all
 released transactions behind the staging request, and a full lane queue
@@ -702,6 +709,15 @@ divided-domain reset such a write ends at once, and the value is sent
 across when the reset ends. A read or clear of a counter waits for the
 divided domain in the same way.
 
+The AHB slave keeps ``ahb_hreadyout`` high through a fabric reset, except
+while it answers an access. An access whose address phase is taken while
+``rst_fab_n`` is low gets three wait states and then the two-cycle ERROR
+response. One taken after ``rst_fab_n``
+rises gets wait states until the ``clk_fab`` domain is out of reset and is
+then carried out, and one taken within a cycle of the rise may end with
+ERROR instead. A transfer whose data phase is still open when the reset
+takes effect ends with the two-cycle ERROR.
+
 Resets
 ------
 
@@ -725,13 +741,13 @@ are low, and the lanes ignore ``bank_cl_*``.
    * - Reset alone
      - Outcome
    * - ``rst_core_n``
-     - the lanes drop every queued host access and every held response; the transaction table ends each entry that has words in the lanes with status 1 and flips its generation bit, so that late responses are dropped; replies of those entries are still sent in order; ``bank_up`` goes high when the lanes accept strobes again, and the clusters must be idle until then
+     - the lanes drop every queued host access and every held response; the transaction table ends each entry that has words in the lanes with status 1 and flips its generation bit, so that late responses are dropped; replies of those entries are still sent in order; every other entry, slot-model and staging commands among them, completes as usual, also one offered during the reset; ``bank_up`` goes high when the lanes accept strobes again, and the clusters must be idle until then
    * - ``rst_div_n``
      - every transaction in the table, the buffers, the crossbar and the staging port is dropped with no reply; the lanes still write the host words they hold but return nothing for them and drop held read data; ``host_up`` and ``stg_up`` are low until the domain is out of reset, and the host and staging memory drop outstanding responses and any part-sent packet while they are low; configuration is sent across again, and ``host_in_ready`` stays low until that is done
    * - ``rst_fab_n``
      - registers return to their reset values, which are then sent to the divided domain; until that is done ``host_in_ready`` is low
    * - ``rst_core_n`` with ``rst_div_n``
-     - power-on: both domains start clean, the divided clocks keep running, and the core domain is released only after the divided reset has cleared every lane
+     - power-on: both domains start clean, the divided clocks keep running, and the core domain is released only after the divided reset has cleared every lane; at the first ``clk_core`` edge with both low, whichever fell first, the divider restarts, so ``host_phase`` and ``stg_phase`` are both high in the next cycle and keep their periods from there; one rising edge of each divided clock can be held back at the restart, which stretches that period to at most three ``clk_core`` cycles for ``clk_div2`` and seven for ``clk_div4``, and for up to five cycles a flag can show an edge that does not come; ``stg_up`` falls on the restart edge and ``host_up`` with the divided reset, so a host must count every transfer from its own assertion of a joint reset as lost
 
 In a core-domain reset, an entry with words in the lanes is every released
 entry with a word not yet acknowledged, words still held in the crossbar
@@ -744,4 +760,5 @@ reset, but always before any later access to its word, and a write ended
 with status 1 is never written after its reply.
 
 After each reset ends, an access in the first cycle in which the port shows
-ready (``host_in_ready``, ``bank_up``, ``ahb_hreadyout``) is taken.
+ready (``host_in_ready``, ``bank_up``) is taken, and an AHB access
+presented after ``rst_fab_n`` rises is carried out.

@@ -133,9 +133,13 @@ discards what it holds for that peer. The main cases are these.
   acknowledged. An AHB access to a domain in reset ends at once with an
   ERROR response.
 * At power-on ``rst_core_n`` and ``rst_div_n`` are asserted together. The
-  divider is cleared once at the start of this joint reset and then keeps
-  running, because the lanes' divided side resets synchronously and needs
-  ``clk_div2`` edges. The core domain's internal reset is held until the
+  divider's counter and phase flags restart once at the start of this joint
+  reset and then keep running, because the lanes' divided side resets
+  synchronously and needs ``clk_div2`` edges. The divided logic is still
+  live at that point, so a divided edge is let through only a whole period
+  after the last one. Right after the restart one edge of each clock can
+  be held back, which stretches that period, and ``stg_up`` falls at once
+  because its flag runs ahead for those cycles. The core domain's internal reset is held until the
   divided reset has reached and cleared every lane.
 
 The outcome seen at the ports for each reset alone is in *Ratline-BDE
@@ -755,8 +759,9 @@ and flat.
 The divider makes each divided clock by gating ``clk_core`` with an AND
 gate, whose enable flop changes on the falling edge. Its reset stages,
 joint-reset flag and two counter bits are ordinary ``clk_core`` registers
-on the register tree. Its two phase flags and two enable flops sit on a
-branch of their own, aimed 190 ps after the AND gates at SS
+on the register tree. Its two phase flags and four falling-edge flops (the
+two enables and two flops of ``clk_div4`` history, which hold an enable low
+within a period of the last edge) sit on a branch of their own, aimed 190 ps after the AND gates at SS
 (``phase_delay`` in ``flow/top/clock_targets.tcl``). An enable must change
 while its gate's ``clk_core`` is low. From the enable flop's falling edge
 to the gate's next rising edge there is half a period (468.75 ps), less the
@@ -767,8 +772,8 @@ flags half a cycle later, and no branch between the gates and the register
 tree served both ends of that half cycle in a trial build (runs/16). The
 flags take the counter from the register tree a cycle later, with hundreds
 of ps to spare. The port budgets count from the mean arrival over every
-``clk_core`` register of the top, and the four early flops pull that mean
-by about a quarter of what the divider's nine flops did when all of them
+``clk_core`` register of the top, and the six early flops pull that mean
+by about a third of what the divider's nine flops did when all of them
 sat at the clock root.
 
 Clock gating
