@@ -188,6 +188,7 @@ module bde
     .clk_div4             (clk_div4),
     .core_reset           (core_reset),
     .div_reset            (div_reset),
+    .joint_reset          (joint_reset),
     .core_reset_div       (core_reset_div),
     .cfg_target_addr      (cfg_target_addr),
     .cfg_key              (cfg_key),

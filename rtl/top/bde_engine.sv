@@ -11,6 +11,7 @@ module bde_engine
   input  logic                     clk_div4,
   input  logic                     core_reset,
   input  logic                     div_reset,
+  input  logic                     joint_reset,
   input  logic                     core_reset_div,
 
   input  logic [7:0]               cfg_target_addr,
@@ -142,6 +143,7 @@ module bde_engine
   bde_packet_parser u_parser (
     .clk_div4             (clk_div4),
     .div_reset            (div_reset),
+    .joint_reset          (joint_reset),
     .cfg_target_addr      (cfg_target_addr),
     .cfg_key              (cfg_key),
     .cfg_ready            (cfg_ready),

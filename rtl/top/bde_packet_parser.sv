@@ -10,6 +10,7 @@ module bde_packet_parser
 (
   input  logic         clk_div4,
   input  logic         div_reset,
+  input  logic         joint_reset,
 
   input  logic [7:0]   cfg_target_addr,
   input  logic [7:0]   cfg_key,
@@ -131,12 +132,14 @@ module bde_packet_parser
   // clk_div2 flops, so they are retimed into clk_div4 first to keep
   // host_in_ready off clk_div2 paths. A packet starts only once the fields
   // of the one before are in the reply buffer, because the alloc registers
-  // hold them until then.
+  // hold them until then. The port also closes on the first edge of a joint
+  // reset, where host_up falls and host_phase can show an edge that does
+  // not come.
   logic port_open;
   logic info_free;
 
   always_ff @(posedge clk_div4) begin
-    port_open <= !div_reset && cfg_ready;
+    port_open <= !div_reset && !joint_reset && cfg_ready;
     info_free <= !info_busy;
   end
 

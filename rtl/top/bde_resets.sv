@@ -150,15 +150,13 @@ module bde_resets
   // host_up falls four clk_core cycles after div_reset, on or after the
   // clk_div4 edge at which the host port registers take the reset. A beat
   // that moves on that edge is then part of what the host drops.
-  // stg_up also falls on the first edge of a joint reset, where the phase
+  // Both also fall on the first edge of a joint reset, where the phase
   // flags restart and can run ahead of the divided clocks for a few cycles.
-  // host_up cannot, since host_in_ready is a clk_div4 register that stays
-  // high until the next divided edge and a host may still send then.
   logic host_down;
 
   always_ff @(posedge clk_core) begin
     host_down <= div_lanes_first;
-    host_up <= !host_down;
+    host_up <= !host_down && !joint_reset;
     stg_up <= !div_reset && !joint_reset;
   end
 

@@ -8,6 +8,7 @@ module bde_engine_tb;
   logic core_reset = 1'b1;
   logic div_reset = 1'b1;
   logic core_reset_div = 1'b1;
+  logic joint_reset = 1'b0;
 
   // Three clocks from one process, so that divided edges coincide with
   // core edges in the same time step.
