@@ -11,12 +11,15 @@
 # * The reference branch (the root delays and the top registers' RVT tree)
 #   and the lane branch (an RVT tree with longer wires) shrink by different
 #   amounts from SS to FF, so a tree aligned at SS leaves the lanes late at
-#   FF. The top registers' tree root becomes its SLVT twin and one SLVT
-#   delay buffer goes in ahead of it. The twin saves about 3.4 times as
-#   much delay at SS as at FF, and the SLVT buffer adds about 1.6 times as
-#   much, so the reference branch keeps its SS latency within a few ps and
-#   arrives about 4 ps later at FF. That moves hold at FF from the inputs
-#   to the outputs, which had room.
+#   FF. The top registers' tree buffers of the upper four levels become
+#   their SLVT twins and SLVT delay buffers go in ahead of the root until
+#   the registers' mean at SS is back within 5 ps. A twin saves about 3.4
+#   times as much delay at SS as at FF, and an SLVT buffer adds about 1.6
+#   times as much, so the reference branch arrives later at FF. With the
+#   root alone this gained about 4 ps, and one build then still missed hold
+#   at FF by 4.6 ps on the inputs with setup at SS 3.3 ps short, so the
+#   window was too narrow to centre. The four levels widened each lane's
+#   input window (setup at SS plus hold at FF) by about 23 ps.
 # * The lanes' pins sit up to 7.8 ps apart at SS, and the four lanes of
 #   the east half, behind longer wires, shrink less from SS to FF than the
 #   west four. The buffers of the lanes' tree that serve some lanes but not
@@ -75,16 +78,33 @@ foreach inst [$block getInsts] {
   }
 }
 if {$root eq ""} { error "no root buffer of the top registers' tree" }
-set master [[$root getMaster] getName]
-if {[string match *_ASAP7_75t_SL $master]} {
-  puts "reference branch: [$root getName] is $master already"
+if {[string match *_ASAP7_75t_SL [[$root getMaster] getName]]} {
+  puts "reference branch: [$root getName] is [[$root getMaster] getName] already"
 } else {
-  if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_SL twin]} { error "root $master is not RVT" }
-  replace_cell [get_cells [$root getName]] [get_lib_cells $twin]
-  set root_net [[$root findITerm A] getNet]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [$root_net getName]] \
-    -buffer_name core_window_delay -net_name core_window_net
-  puts "reference branch: [$root getName] as $twin, one BUFx4f_ASAP7_75t_SL ahead of it"
+  source [file dirname [info script]]/clock_targets.tcl
+  set core_registers {}
+  foreach pin [clock_pins clk_core] {
+    if {![regexp {^u_clocks\.u_divider\.div[24]_(enable|phase)} [get_full_name $pin]]} {
+      lappend core_registers $pin
+    }
+  }
+  set before [mean_arrival $core_registers]
+  set twins 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_([0-3])_.*clock_core_registers_net} [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_SL twin]} { error "[$inst getName] $master is not RVT" }
+    replace_cell [get_cells [$inst getName]] [get_lib_cells $twin]
+    incr twins
+  }
+  set delays 0
+  while {[mean_arrival $core_registers] < $before - 5 && $delays < 8} {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [[[$root findITerm A] getNet] getName]] \
+      -buffer_name core_window_delay -net_name core_window_net
+    incr delays
+  }
+  puts [format "reference branch: %d tree buffers as their SLVT twins and %d BUFx4f_ASAP7_75t_SL ahead, top registers at %.1f ps (%.1f before) at SS" \
+    $twins $delays [mean_arrival $core_registers] $before]
   report_windows reference
 }
 
