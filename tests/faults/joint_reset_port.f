@@ -1,0 +1,2 @@
+-f build/faults/top.f
+tests/faults/joint_reset_port_tb.sv
