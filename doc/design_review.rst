@@ -251,12 +251,14 @@ Changes after the RTL freeze
        while ``host_up`` and ``stg_up`` were high.
      - The flags still restart at the first edge, but each gate lets an
        edge through only a whole period after its last one, so a period is
-       stretched instead. ``stg_up`` falls at the restart. ``host_up`` does
-       not, because ``host_in_ready`` cannot fall before the next divided
-       edge, so ``host_phase`` can show one edge that does not come while
-       ``host_up`` is still high.
+       stretched instead. ``host_up`` and ``stg_up`` fall at the restart,
+       and the parser's port register takes the joint reset too.
      - Fault bench ``divider_joint_reset`` (kit cells, every phase), infra
-       bench, bench ``+test=reset_div``.
+       bench, bench ``+test=reset_div`` (also in the lane's gate-level run
+       from a random start state, which caught a first version with
+       ``host_up`` late). Fault bench ``joint_reset_port`` (host port at
+       every phase) is a known miss: the testbench's host sends while
+       ``host_up`` is low, and at three phases a beat then moves.
    * - AHB slave in a fabric reset
      - Same report: ``ahb_hreadyout`` was low through a fabric reset, an
        access in the reset stalled the bus, and accesses just after it

@@ -475,17 +475,17 @@ therefore still take a transfer in the first few cycles after its reset
 input falls, and logic outside should treat such a transfer like any other
 transfer that the reset cuts off.
 
-At power-on the divider restarts once and then keeps running, and the
-core domain is released only after the divided reset has reached and
-cleared every lane. The restart never shortens a divided period, but it
-can stretch one, and the phase flags can show an edge that does not come
-in the first few cycles (*Ratline-BDE interface*, section Resets). The
-chip must therefore count every host and staging transfer from its own
-assertion of a joint reset as lost. The top re-times both resets through the same number
-of registers to each lane, so all eight lanes leave reset in the same
-cycle. The number of cycles from the
-release of ``rst_core_n`` to ``bank_up`` is not fixed, because of the
-joint-reset rule, and the chip must wait for ``bank_up`` itself.
+At power-on the divider restarts once and then keeps running, and the core
+domain is released only after the divided reset has reached and cleared
+every lane. The restart never shortens a divided period, but it can stretch
+one, and the phase flags can show an edge that does not come in the first
+few cycles (*Ratline-BDE interface*, section Resets). ``host_up`` and
+``stg_up`` are low from the restart, so the host and the staging memory
+must move nothing while they are low. The top re-times both resets through
+the same number of registers to each lane, so all eight lanes leave reset
+in the same cycle. The number of cycles from the release of ``rst_core_n``
+to ``bank_up`` is not fixed, because of the joint-reset rule, and the chip
+must wait for ``bank_up`` itself.
 
 During a divided-domain reset the lanes still write the host words they
 hold, but the transactions they belong to get no reply. The host must

@@ -168,7 +168,7 @@ Top ports
      - 1
      - clk_core
      - west, east
-     - low while the divided domain is in reset; ``stg_up`` also from the first edge of a joint reset
+     - low while the divided domain is in reset, and from the first edge of a joint reset
    * - ``bank_up[7:0]``
      - out
      - 8
@@ -747,7 +747,7 @@ are low, and the lanes ignore ``bank_cl_*``.
    * - ``rst_fab_n``
      - registers return to their reset values, which are then sent to the divided domain; until that is done ``host_in_ready`` is low
    * - ``rst_core_n`` with ``rst_div_n``
-     - power-on: both domains start clean, the divided clocks keep running, and the core domain is released only after the divided reset has cleared every lane; at the first ``clk_core`` edge with both low, whichever fell first, the divider restarts, so ``host_phase`` and ``stg_phase`` are both high in the next cycle and keep their periods from there; one rising edge of each divided clock can be held back at the restart, which stretches that period to at most three ``clk_core`` cycles for ``clk_div2`` and seven for ``clk_div4``, and for up to five cycles a flag can show an edge that does not come; ``stg_up`` falls on the restart edge and ``host_up`` with the divided reset, so a host must count every transfer from its own assertion of a joint reset as lost
+     - power-on: both domains start clean, the divided clocks keep running, and the core domain is released only after the divided reset has cleared every lane; at the first ``clk_core`` edge with both low, whichever fell first, the divider restarts, so ``host_phase`` and ``stg_phase`` are both high in the next cycle and keep their periods from there; one rising edge of each divided clock can be held back at the restart, which stretches that period to at most three ``clk_core`` cycles for ``clk_div2`` and seven for ``clk_div4``, and for up to five cycles a flag can show an edge that does not come; ``host_up`` and ``stg_up`` fall on the restart edge, and ``host_in_ready`` with them where that edge is a ``clk_div4`` edge, so the flags keep their periods whenever both are high; the host must hold ``host_in_valid`` low while ``host_up`` is low, because at the other three phases ``host_in_ready`` falls only at the next ``clk_div4`` edge
 
 In a core-domain reset, an entry with words in the lanes is every released
 entry with a word not yet acknowledged, words still held in the crossbar

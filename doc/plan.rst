@@ -137,10 +137,11 @@ discards what it holds for that peer. The main cases are these.
   reset and then keep running, because the lanes' divided side resets
   synchronously and needs ``clk_div2`` edges. The divided logic is still
   live at that point, so a divided edge is let through only a whole period
-  after the last one. Right after the restart one edge of each clock can
-  be held back, which stretches that period, and ``stg_up`` falls at once
-  because its flag runs ahead for those cycles. The core domain's internal reset is held until the
-  divided reset has reached and cleared every lane.
+  after the last one. Right after the restart one edge of each clock can be
+  held back, which stretches that period. ``host_up`` and ``stg_up`` fall
+  at once because the flags run ahead for those cycles, and the parser's
+  port register closes on the same edge. The core domain's internal reset
+  is held until the divided reset has reached and cleared every lane.
 
 The outcome seen at the ports for each reset alone is in *Ratline-BDE
 interface*, section Resets.
