@@ -18,33 +18,32 @@ review table (`doc/design_review.rst`) and the integration notes
 
 ## Status
 
-### Toward release 1.2: clock gating
+### Main branch: clock gating and five RTL mends
 
 Release 1.1 below is the last release. The main branch after it gates the
-clocks of both levels to bring the power down (*Ratline-BDE
-specification*, section Clock gating). Synthesis turns the RTL's register
-enables into the kit's integrated clock gates; the RTL text is unchanged.
-Run 21 (`runs/21_clock_gating.rst`) rebuilt both levels with the gates:
+clocks of both levels (*Ratline-BDE specification*, section Clock gating;
+`runs/21`) and mends five RTL faults of a fault report against the frozen
+RTL, each with a bench in `tests/faults` that failed before the mend
+(`runs/22`): a slot-model row lost in a core reset, the divider's restart
+in a joint reset, the AHB slave in a fabric reset, the regions a first
+beat waits for, and the rate of unaligned 256-byte writes. Only top RTL
+changed, so the lane's layout is that of run 21.
 
-* The lane's whole sign-off run ends in SIGNOFF PASS (27 checks; it renewed
-  the lane's rows of `runs/signoff.csv`, so its record check had nothing to
-  judge), at 9.59 mW on the workload against 15.22 mW in release 1.1 (goal:
-  at most 11.5 mW).
-* The top was judged by some of sign-off's checks, not by a whole run.
-  Slack passes at every corner in both modes (setup +6.9 ps at SS, hold
-  +6.5 ps at FF in mode `shift`) and equivalence passes. Electrical fails
-  on two data pins at 204 and 207 ps against the new 200 ps transition
-  limit, beside the 'tool:' row. The power goal of at most 130 mW for the
-  engine passed on the build just before the last two layout fixes (160.0
-  mW in release 1.1); on the final build the check was stopped before it
-  ended. The clocks check, which waits for the two timing audits, was not
-  run.
-* Flat timing passes in both modes at SS and FF. The clock report passes
-  but for one item: the top's own clk_div2 to clk_core crossing pairs reach
-  -119 ps at SS (at most 100).
+* The lane's whole sign-off run ends in SIGNOFF PASS (27 checks), at 9.59
+  mW on the workload against 15.22 mW in release 1.1 (goal: at most 11.5
+  mW).
+* The top was rebuilt on the mended RTL. Its final flow reports give setup
+  +3.4 ps at SS and hold +3.5 ps at FF. Flat timing passes in both modes at
+  SS and FF. The clock report passes but for the top's own crossing pairs,
+  which miss 100 ps in both directions at SS (+107.6 and -121.8 ps).
+* A sign-off run of an earlier layout of the mended RTL, stopped after its
+  timing checks, failed slack on the bank windows (-3.3 ps setup, -4.6 ps
+  hold), which the bank round's change in `2b5767e` widened, and passed
+  electrical but for its 'tool:' row and power (at most 130 mW for the
+  engine).
 
-Release 1.2 is not made yet: its release run, the whole top sign-off and
-the views are still to come.
+Release 1.2 is not made yet: its release run, the whole top sign-off on
+this layout and the views are still to come.
 
 ### Release 1.1
 
@@ -87,14 +86,13 @@ input, which the top's own timing meets with its own reference
 
 ### RTL freeze
 
-The RTL is frozen at commit `98103d2`, the last change under `rtl/`. Every
-layout and run recorded since is built from it. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in
-`runs/` with it.
+The RTL was frozen at commit `98103d2`. Since then it has changed only for
+the five faults of the fault report (commits `f5ecfe8`, `efc5c67`,
+`d5d662c` and `c560616`), each recorded in the review table's changes
+after the freeze and in `runs/22`.
 
-As built: the top's die is 511.248 x 255.624 um (130,687 um²), 2:1, with
-four lanes on each long edge and channels of 11.988 um; each lane is
-106.812 x 72.090 um (7,700 um²), 3:2, with its core at 104.652 x 69.930 um.
+As built: the top's die is 493.104 x 246.552 um, 2:1, with four lanes on
+each long edge; each lane is 102.276 x 68.850 um (7,042 um²), 3:2.
 
 ### Targets
 
@@ -102,30 +100,26 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +38.6 ps; top +8.3 ps | both whole sign-offs, `runs/19` |
-| Hold at SS and FF | no negative slack | lane +4.8 ps (FF); top +8.0 / +7.8 / +8.3 ps at SS / TT / FF | same |
-| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 75.0 ps (clk_core, SS) | `make clock-report`, `runs/19` |
-| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | 79.2 ps (top clk_div2 to clk_core, SS) | `make clock-report`, `runs/19` |
-| Bank-port registers against the clk_core mean | within 30 ps | 7.6 ps (SS), 5.2 (TT), 4.7 (FF) | `make clock-report`, `runs/19` |
-| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 48.4 ps flat (an SRAM clock pin); 23.8 ps in the top's sign-off | `make clock-report`, top sign-off, `runs/19` |
-| Registers on port paths against their clock's mean | within 5% of the period at SS, TT and FF | lane pass; top pass, at most 30.9 ps against 46.9 | both sign-offs, `runs/19` |
-| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 611.4 ps clk_core, 690.6 ps clk_div2, 692.0 ps clk_div4 | `make clock-report`, `runs/19` |
-| Flat timing across both levels, both modes, SS and FF | no negative slack | pass: `func` setup +0.5 ps at SS, hold +7.1 ps (SS) and +1.8 ps (FF); `shift` hold +10.3 and +0.8 ps; inside the lanes setup +32.2 ps, hold +4.8 ps | `make flat-timing`, `runs/18`, `runs/19` |
-| SLVT share of instances over the engine | at most 32% | 19.68% of 331,681 | `make slvt-share`, `runs/19` |
-| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 (16 of its own, 8 in each lane) | `make scan-shift four-state`, `runs/19` |
-| Top outline, channels | 2:1, at most 12 um | 511.248 x 255.624 um, 11.988 um | `make top-floorplan-check`, `runs/19` |
-| Top constraints on the final layout, both modes | no SDC warning, no check_setup finding, no unconstrained endpoint | pass in both modes | `make top-constraints-check`, `runs/19` |
-| Lane outline, utilization | 3:2, 58% at the floorplan | 106.812 x 72.090 um; 57.8% at the floorplan, 69.8% routed | lane sign-off, `runs/02`, `runs/19` |
-| Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | both sign-offs |
-| Static IR drop | 1% lane, 2% top | lane 0.78%; top 1.31% (estimate, as the SRAM has a typical view only) | both sign-offs, `runs/19` |
-| Power | 3 mW a SRAM | lane 15.22 mW; top 160.0 mW with each lane at 15.22 mW (estimate, as above) | both sign-offs, `runs/19` |
-| DRC, LVS | no class of error beyond a stock block's | lane and top clean | both sign-offs, `runs/19` |
-| Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 | bench, `runs/04`, `runs/19` |
-| Lane size | 24,000 instances (ceiling 48,000) | 24,204 cells from synthesis | lane sign-off |
-| Top's own logic | 17,000 planned, ceiling 34,000 | 32,691 cells from synthesis | top sign-off, `runs/19` |
-| Whole engine | about 209,000 instances | 226,228 logic cells from synthesis, the lane counted eight times | top sign-off (levels), `runs/19` |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 99.5% and 99.2%; toggles 91.1% (`runs/10`) | both sign-offs, `runs/19` |
-| Mutants | 26 of 30, 14 of 20 control | lane 28 and 20 with its port testbench (27 and 18 by the top's testbench alone, which binds at a release); top 30 and 20; lane 5 and 19 proved equivalent | both sign-offs, `runs/10`, `runs/19` |
+| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +56.4 ps (sign-off); top +3.4 ps (flow report) | lane sign-off `runs/21`; top `runs/22` |
+| Hold at SS and FF | no negative slack | lane +4.8 ps (FF, sign-off); top +3.5 ps at FF (flow report) | same |
+| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 83.8 ps (clk_core, SS) | `make clock-report`, `runs/22` |
+| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | lanes pass (at most 85.6 ps); **the top's own pairs miss at SS**: +107.6 ps clk_core to clk_div2 (12 pairs), -121.8 ps clk_div2 to clk_core (14 pairs) | `make clock-report`, `runs/22` |
+| Bank-port registers against the clk_core mean | within 30 ps | 13.2 ps (SS), 8.8 (TT), 9.1 (FF) | `make clock-report`, `runs/22` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 39.8 ps flat | `make clock-report`, `runs/22` |
+| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 585.1 ps clk_core, 690.1 ps clk_div2, 686.9 ps clk_div4 | `make clock-report`, `runs/22` |
+| Flat timing across both levels, both modes, SS and FF | no negative slack | pass: `func` setup +3.3 ps at SS, hold +4.7 ps at FF; `shift` hold +6.5 (SS) and +6.7 ps (FF); inside the lanes setup +70.4 ps, hold +6.7 ps | `make flat-timing`, `runs/22` |
+| SLVT share of instances over the engine | at most 32% | 23.26% of 294,276 | `make slvt-share`, `runs/22` |
+| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 | `make scan-shift four-state`, `runs/22` |
+| Transition and fanout | 200 ps data, 80 ps clock paths, fanout 32 | lane pass (sign-off); top data pins within 200 ps (flow report), clock-path slews up to 98.0 ps at four clock-gate and two tree-buffer pins (flow report; sign-off's electrical check passed an earlier layout of this RTL) | `runs/21`, `runs/22` |
+| Lane outline, utilization | 3:2 | 102.276 x 68.850 um | lane sign-off, `runs/21` |
+| Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | flow |
+| Static IR drop | 1% lane, 2% top | lane 0.31% | lane sign-off, `runs/21` |
+| Power | lane at most 11.5 mW, engine at most 130 mW (goals); 3 mW a SRAM | lane 9.59 mW; engine within 130 mW by sign-off's goals check on an earlier layout of this RTL, figure not read | `runs/21`, `runs/22` |
+| Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 aligned (bench), 8.97 to 8.98 at every offset (`unaligned_write_rate`) | `runs/22` |
+| Lane size | 24,000 instances (ceiling 48,000) | 19,483 cells from synthesis | lane sign-off, `runs/21` |
+| Top's own logic | 17,000 planned, ceiling 34,000 | 30,942 cells from synthesis | `runs/22` |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top passes | both levels in `make test`, `runs/22` |
+| Mutants | 26 of 30, 14 of 20 control | lane 90% of each set (5 and 19 proved equivalent, `runs/10`); top passes, 14 set aside by rule | both levels in `make test`, `runs/22` |
 
 Flat timing is the project's own view across the hierarchy. Its port
 budgets count from the register nearest the mean clock arrival, which lies
@@ -140,7 +134,7 @@ hold allows. The list now in use was written from the flat timing of the
 release 1.0 layouts (`runs/18`). The margins are thin, and a rebuild that
 moves the top moves them by about 2 ps (`runs/14` to `runs/18`).
 
-Known weaknesses, each with its test or run: a write held across a divided
+Known weaknesses, each with its test or run: in a joint reset at three of the four `clk_div4` phases a host that sends while `host_up` is low can have a beat taken and lost, which the interface forbids and `make fault-bench-joint_reset_port` shows with the testbench's host (`runs/22`); the divider and `stg_up`/`host_up` use the joint-reset synchronizer's asynchronously asserted output on its first edge, so an assertion right at a `clk_core` edge can split them for one cycle; a write held across a divided
 reset in the gearbox skid behaves as the interface document says but the
 plan does not spell out; the workload bound (8.98 against 9.0 cycles) and
 the 50-cycle reply bound leave little room; the lane depth and lane
