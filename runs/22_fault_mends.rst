@@ -150,3 +150,28 @@ Not done or not met
   of hold at FF, flat.
 * No ECO script or metal patch of an earlier layout was dropped: every
   stage of the top flow still runs.
+
+Release attempt
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``af9192f``
+(the design and flow of ``2b5767e``) beside the working tree, with an empty
+build folder and eight threads, from 12:19 UTC. The lane's whole sign-off
+ended in SIGNOFF PASS (27 checks, its rows of ``runs/signoff.csv`` written
+again with the same values). The top's whole sign-off was still running
+at the end of the session, waiting for its two timing audits; by then it
+had passed lock, size, structure, equiv, design, bench, coverage, gatesim,
+placement, grid, mutants, rtl, lvs, crossings, macros, drc, power and
+corners. Electrical and parasitics fail only on their 'tool:' rows. Slack
+fails on one endpoint::
+
+    fail hold/func/FF: -7.7e-05 ns (at least 0), bank_mem_rdata[37] to u_lane0/bank_mem_rdata[37]; 1 of 21100 endpoints miss
+    fail hold/shift/FF: -7.7e-05 ns (at least 0), bank_mem_rdata[37] to u_lane0/bank_mem_rdata[37]; 1 of 28254 endpoints miss
+
+Setup at SS is +3.6 ps there. The flow's own final report on the same
+layout read +3.5 ps of hold at FF, so sign-off reads this input about 3.6
+ps tighter. Release 1.2 is therefore not made. The power check passed; its
+instance table gives the top's own cells 9.30 mW and the SRAMs' Liberty
+9.42 mW, which with 3 mW for each SRAM and 9.59 mW for each lane sums to
+about 113.4 mW for the engine (our sum; sign-off's own figure is written
+only at the end of its run).

@@ -192,12 +192,22 @@ the standard-cell area without fill, taps or macros.
      - 0 (lane)
      - 4,750.0 (lane)
 
+   * - `Five RTL mends and the rebuilt top <22_fault_mends.rst>`_
+     - bde
+     - GDS of the top on the mended RTL; lane whole sign-off SIGNOFF PASS again; top sign-off partly run (hold miss); project checks
+     - top +3.6 (sign-off's slack check); flat +3.3 (func SS)
+     - 0
+     - top -0.08 (func and shift, FF, one endpoint); flat +4.7 (func, FF), +6.7 (shift, FF)
+     - 0
+     - 0 (top, sign-off's drc)
+     - not read
+
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,
 which have no layout.
 
-RTL freeze: the RTL is frozen at commit ``98103d2``, the last change under
-``rtl/``; runs 06 to 12 are built from it. As built, the top's die is
+RTL freeze: the RTL was frozen at commit ``98103d2``; runs 06 to 21 are
+built from it, and run 22 from the five mends after it. As built, the top's die is
 511.248 x 255.624 um (130,687 um\ :sup:`2`) and each lane 106.812 x 72.090
 um (7,700 um\ :sup:`2`), with channels of 11.988 um between lanes.
 

@@ -36,14 +36,16 @@ changed, so the lane's layout is that of run 21.
   +3.4 ps at SS and hold +3.5 ps at FF. Flat timing passes in both modes at
   SS and FF. The clock report passes but for the top's own crossing pairs,
   which miss 100 ps in both directions at SS (+107.6 and -121.8 ps).
-* A sign-off run of an earlier layout of the mended RTL, stopped after its
-  timing checks, failed slack on the bank windows (-3.3 ps setup, -4.6 ps
-  hold), which the bank round's change in `2b5767e` widened, and passed
-  electrical but for its 'tool:' row and power (at most 130 mW for the
-  engine).
+* The release attempt (`make signoff` in a clean clone of `af9192f`)
+  passed the lane's sign-off again. The top's sign-off had passed 18
+  checks when the session ended, power among them, and failed slack on
+  one endpoint: hold at FF on `bank_mem_rdata[37]` into lane 0 by 0.08 ps
+  (setup +3.6 ps at SS). Electrical and parasitics fail only on their
+  'tool:' rows. The engine's power sums to about 113.4 mW from the power
+  check's tables (release 1.1: 160.0 mW).
 
-Release 1.2 is not made yet: its release run, the whole top sign-off on
-this layout and the views are still to come.
+Release 1.2 is not made: the top's hold miss, the top's own crossing
+pairs and its remaining sign-off checks and views are open (`runs/22`).
 
 ### Release 1.1
 
