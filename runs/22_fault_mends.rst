@@ -158,9 +158,9 @@ Release attempt
 (the design and flow of ``2b5767e``) beside the working tree, with an empty
 build folder and eight threads, from 12:19 UTC. The lane's whole sign-off
 ended in SIGNOFF PASS (27 checks, its rows of ``runs/signoff.csv`` written
-again with the same values). The top's whole sign-off was still running
-at the end of the session, waiting for its two timing audits; by then it
-had passed lock, size, structure, equiv, design, bench, coverage, gatesim,
+again with the same values). The top's whole sign-off was stopped at
+14:40 UTC while it waited for its two timing audits, so clocks, ir, goals
+and record were not judged; by then it had passed lock, size, structure, equiv, design, bench, coverage, gatesim,
 placement, grid, mutants, rtl, lvs, crossings, macros, drc, power and
 corners. Electrical and parasitics fail only on their 'tool:' rows. Slack
 fails on one endpoint::

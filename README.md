@@ -38,7 +38,7 @@ changed, so the lane's layout is that of run 21.
   which miss 100 ps in both directions at SS (+107.6 and -121.8 ps).
 * The release attempt (`make signoff` in a clean clone of `af9192f`)
   passed the lane's sign-off again. The top's sign-off had passed 18
-  checks when the session ended, power among them, and failed slack on
+  checks when it was stopped before its timing audits, power among them, and failed slack on
   one endpoint: hold at FF on `bank_mem_rdata[37]` into lane 0 by 0.08 ps
   (setup +3.6 ps at SS). Electrical and parasitics fail only on their
   'tool:' rows. The engine's power sums to about 113.4 mW from the power
