@@ -281,3 +281,16 @@ Changes after the RTL freeze
        is decoded, with no port cycle lost.
      - Fault bench ``unaligned_write_rate`` (every offset, 8.97 to 8.98),
        bench ``+test=workload``.
+   * - Configuration change at a waiting first beat
+     - Fault report against the RTL of the row above: a first beat let in
+       on its registered region check was decoded two ``clk_div4`` cycles
+       later under a new ``KEY`` or ``TARGET_ADDR``. A packet checked as
+       refused or discarded then executed, took a region that a held
+       transaction still used, and replies carried another transaction's
+       data.
+     - A first beat let in on the registered check is decoded with the
+       ``KEY`` and ``TARGET_ADDR`` of that check.
+     - Fault bench ``config_change_region`` (a read and a write under a
+       ``KEY`` write, a ``TARGET_ADDR`` write and a fabric reset, 65
+       offsets each), bench ``+test=errors``, ``+test=backpressure``,
+       ``+test=reset_fab``.

@@ -526,7 +526,9 @@ discarded or refused at its header (status 2, 3, 9 or 10) takes none.
 region that the packet takes, if any, are free, and may also drop within a
 packet while the buffer is being written. While both buffers have a free
 region, a first beat is taken at once. Otherwise it can be taken from the
-second ``clk_div4`` cycle after it is first offered. Nothing is lost or reordered by
+second ``clk_div4`` cycle after it is first offered, and its header is then
+checked with the ``KEY`` and ``TARGET_ADDR`` that the divided domain held
+one ``clk_div4`` cycle before it was taken. Nothing is lost or reordered by
 this backpressure. ``host_out_ready`` low holds the reply stream and, once
 the table is full, the command stream. ``stg_req_ready`` low holds all
 released transactions behind the staging request, and a full lane queue

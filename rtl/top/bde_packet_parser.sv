@@ -219,6 +219,36 @@ module bde_packet_parser
     .crc_out (header_check)
   );
 
+  // KEY and TARGET_ADDR of the header checks
+  // A first beat let in on the registered check below is decoded two cycles
+  // after that check, and the divided domain can take a new KEY or
+  // TARGET_ADDR in between (a register write, or the reset values in a
+  // fabric reset). We decode such a beat with the values of its check, so
+  // that it takes the region found free for it, or none. A beat taken while
+  // both buffers have a free region uses the current values.
+  logic [7:0]  check_key;
+  logic [7:0]  check_target;
+  logic        decode_checked;
+  logic [7:0]  decode_key;
+  logic [7:0]  decode_target;
+  logic        use_checked;
+  logic [7:0]  key_used;
+  logic [7:0]  target_used;
+
+  always_ff @(posedge clk_div4) begin
+    check_key <= cfg_key;
+    check_target <= cfg_target_addr;
+    if (accept) begin
+      decode_checked <= !(write_region_ok && reply_region_ok);
+      decode_key <= check_key;
+      decode_target <= check_target;
+    end
+  end
+
+  assign use_checked = beat_valid && beat_first && decode_checked;
+  assign key_used = use_checked ? decode_key : cfg_key;
+  assign target_used = use_checked ? decode_target : cfg_target_addr;
+
   // header checks
   logic        header_short;
   logic        header_crc_bad;
@@ -239,7 +269,7 @@ module bde_packet_parser
   assign header_short = beat_last && beat_bytes < 6'd16;
   assign header_crc_bad = header_check != 8'h00;
   assign header_discard = header_short || header_crc_bad
-                          || header_target != cfg_target_addr
+                          || header_target != target_used
                           || header_protocol != 8'h01
                           || header_instruction[7:6] != 2'b01
                           || header_instruction[1:0] != 2'b00;
@@ -258,7 +288,7 @@ module bde_packet_parser
   end
 
   always_comb begin
-    if (header_key != cfg_key) begin
+    if (header_key != key_used) begin
       header_status = STATUS_KEY[3:0];
     end else if (!header_instruction[2] || (!header_write && header_verify)) begin
       header_status = STATUS_UNSUPPORTED[3:0];

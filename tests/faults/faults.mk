@@ -1,7 +1,7 @@
 # Benches of the faults mended after the RTL freeze
 
 FAULT_DIR := build/faults
-FAULT_BENCHES := slot_core_reset divider_joint_reset ahb_fab_reset first_beat_region unaligned_write_rate
+FAULT_BENCHES := slot_core_reset divider_joint_reset ahb_fab_reset first_beat_region unaligned_write_rate config_change_region
 # Known misses, run by hand (make fault-bench-NAME) and outside make test
 FAULT_MISSES := joint_reset_port
 FAULT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
