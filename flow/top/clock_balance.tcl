@@ -85,3 +85,16 @@ delay_to u_clocks.u_div4_mux.u_buffer $div4_registers $top_divided_target div4_b
 # clk_fab keeps its depth below the mux equal to the clk_div2 tree's.
 delay_to u_clocks.u_fab_mux.u_buffer $fab_registers \
   [expr {$fab_start + [mean_arrival $div2_registers] - $div2_start}] fab_balance
+
+# Test clock path
+# In mode shift the divided trees take clk_core at the muxes' test inputs,
+# straight from the divider branch, and in mode func through the divider's
+# gates. Flat timing at FF put the lanes' clk_div2 pins 29 ps earlier in
+# shift than in func (25 ps after their clk_core pins instead of 54), and a
+# lane's hold from its clk_div2 to its clk_core registers, all on scan_clk
+# in shift, missed by 0.2 ps. One SLVT buffer ahead of the three test
+# inputs moves every divided tree about 10 ps later at FF in mode shift
+# alone.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL \
+  -load_pins [get_pins {u_clocks.u_div2_mux.u_select/A1 u_clocks.u_div4_mux.u_select/A1 u_clocks.u_fab_mux.u_select/A1}] \
+  -buffer_name test_clock_delay -net_name test_clock_net
