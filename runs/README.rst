@@ -201,6 +201,15 @@ the standard-cell area without fill, taps or macros.
      - 0
      - 0 (top, sign-off's drc)
      - not read
+   * - `Configuration change at a waiting first beat, and the rebuilt top <23_config_change.rst>`_
+     - bde
+     - GDS of the top on the mended RTL; lane whole sign-off SIGNOFF PASS again; top sign-off partly run (constraint audits not finished); project checks
+     - top +13.8 (sign-off's slack check); flat +1.3 (func SS)
+     - 0
+     - top +6.3 (shift, FF); flat +4.3 (func, FF), +5.5 (shift, FF)
+     - 0
+     - 0 (top, sign-off's drc)
+     - not read
 
 `Testbench and mutants <04_bench_and_mutants.rst>`_ and `Mutants, coverage
 and toggles <10_mutants_coverage.rst>`_ record the bench and mutant runs,

@@ -18,34 +18,38 @@ review table (`doc/design_review.rst`) and the integration notes
 
 ## Status
 
-### Main branch: clock gating and five RTL mends
+### Main branch: clock gating and six RTL mends
 
 Release 1.1 below is the last release. The main branch after it gates the
 clocks of both levels (*Ratline-BDE specification*, section Clock gating;
-`runs/21`) and mends five RTL faults of a fault report against the frozen
-RTL, each with a bench in `tests/faults` that failed before the mend
-(`runs/22`): a slot-model row lost in a core reset, the divider's restart
-in a joint reset, the AHB slave in a fabric reset, the regions a first
-beat waits for, and the rate of unaligned 256-byte writes. Only top RTL
-changed, so the lane's layout is that of run 21.
+`runs/21`) and mends six RTL faults found after the RTL freeze, each with
+a bench in `tests/faults` that failed before the mend: a slot-model row
+lost in a core reset, the divider's restart in a joint reset, the AHB
+slave in a fabric reset, the regions a first beat waits for, the rate of
+unaligned 256-byte writes (`runs/22`), and a first beat decoded under a
+`KEY` or `TARGET_ADDR` other than the one it was checked with (`runs/23`).
+Only top RTL changed, so the lane's layout is that of run 21.
 
 * The lane's whole sign-off run ends in SIGNOFF PASS (27 checks), at 9.59
   mW on the workload against 15.22 mW in release 1.1 (goal: at most 11.5
   mW).
-* The top was rebuilt on the mended RTL. Its final flow reports give setup
-  +3.4 ps at SS and hold +3.5 ps at FF. Flat timing passes in both modes at
-  SS and FF. The clock report passes but for the top's own crossing pairs,
-  which miss 100 ps in both directions at SS (+107.6 and -121.8 ps).
-* The release attempt (`make signoff` in a clean clone of `af9192f`)
-  passed the lane's sign-off again. The top's sign-off had passed 18
-  checks when it was stopped before its timing audits, power among them, and failed slack on
-  one endpoint: hold at FF on `bank_mem_rdata[37]` into lane 0 by 0.08 ps
-  (setup +3.6 ps at SS). Electrical and parasitics fail only on their
-  'tool:' rows. The engine's power sums to about 113.4 mW from the power
-  check's tables (release 1.1: 160.0 mW).
+* The top was laid out again on the RTL of `ad30fda` with the flow of
+  `a990e17` (`runs/23`). Its whole sign-off run had passed
+  20 checks when this was written, slack among them (setup +13.8 ps at SS,
+  hold +6.3 ps at FF in mode `shift`, +9.0 ps in `func`), with drc, lvs,
+  equiv, bench, gatesim, mutants, crossings, power, ir and corners.
+  Electrical and parasitics fail only on their two 'tool:' rows. Its
+  constraint audit of mode `shift` was still running, so routing, sdc,
+  constrained, exceptions, clocks, goals, levels and record were not yet
+  judged. The
+  engine's power sums to about 113.1 mW from the power check's tables
+  (release 1.1: 160.0 mW).
+* Flat timing passes in both modes at SS and FF, and the clock report
+  passes at SS, TT and FF, the top's own crossing pairs included (+65.3
+  and -73.3 ps at SS).
 
-Release 1.2 is not made: the top's hold miss, the top's own crossing
-pairs and its remaining sign-off checks and views are open (`runs/22`).
+Release 1.2 is not made: no release run in a clean clone, no `make views`
+and no tag have been made on this layout.
 
 ### Release 1.1
 
@@ -89,9 +93,9 @@ input, which the top's own timing meets with its own reference
 ### RTL freeze
 
 The RTL was frozen at commit `98103d2`. Since then it has changed only for
-the five faults of the fault report (commits `f5ecfe8`, `efc5c67`,
-`d5d662c` and `c560616`), each recorded in the review table's changes
-after the freeze and in `runs/22`.
+six faults reported against it (commits `f5ecfe8`, `efc5c67`, `d5d662c`
+and `c560616`, recorded in `runs/22`, and `ad30fda`, recorded in
+`runs/23`), each listed in the review table's changes after the freeze.
 
 As built: the top's die is 493.104 x 246.552 um, 2:1, with four lanes on
 each long edge; each lane is 102.276 x 68.850 um (7,042 um²), 3:2.
@@ -102,26 +106,26 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +56.4 ps (sign-off); top +3.4 ps (flow report) | lane sign-off `runs/21`; top `runs/22` |
-| Hold at SS and FF | no negative slack | lane +4.8 ps (FF, sign-off); top +3.5 ps at FF (flow report) | same |
-| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 83.8 ps (clk_core, SS) | `make clock-report`, `runs/22` |
-| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | lanes pass (at most 85.6 ps); **the top's own pairs miss at SS**: +107.6 ps clk_core to clk_div2 (12 pairs), -121.8 ps clk_div2 to clk_core (14 pairs) | `make clock-report`, `runs/22` |
-| Bank-port registers against the clk_core mean | within 30 ps | 13.2 ps (SS), 8.8 (TT), 9.1 (FF) | `make clock-report`, `runs/22` |
-| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 39.8 ps flat | `make clock-report`, `runs/22` |
-| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 585.1 ps clk_core, 690.1 ps clk_div2, 686.9 ps clk_div4 | `make clock-report`, `runs/22` |
-| Flat timing across both levels, both modes, SS and FF | no negative slack | pass: `func` setup +3.3 ps at SS, hold +4.7 ps at FF; `shift` hold +6.5 (SS) and +6.7 ps (FF); inside the lanes setup +70.4 ps, hold +6.7 ps | `make flat-timing`, `runs/22` |
-| SLVT share of instances over the engine | at most 32% | 23.26% of 294,276 | `make slvt-share`, `runs/22` |
-| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 | `make scan-shift four-state`, `runs/22` |
-| Transition and fanout | 200 ps data, 80 ps clock paths, fanout 32 | lane pass (sign-off); top data pins within 200 ps (flow report), clock-path slews up to 98.0 ps at four clock-gate and two tree-buffer pins (flow report; sign-off's electrical check passed an earlier layout of this RTL) | `runs/21`, `runs/22` |
+| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +56.4 ps (sign-off); top +13.8 ps (sign-off's slack check; flow report +13.7 ps) | lane sign-off `runs/21`; top `runs/23` |
+| Hold at SS and FF | no negative slack | lane +4.8 ps (FF, sign-off); top +6.3 ps (FF, mode `shift`) and +9.0 ps (FF, `func`), sign-off's slack check | same |
+| Skew in a domain, flat | at most 100 ps at SS, TT, FF | 82.6 ps (clk_core, SS) | `make clock-report`, `runs/23` |
+| Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | top's own pairs +65.3 ps clk_core to clk_div2 (12 pairs), -73.3 ps clk_div2 to clk_core (14 pairs); lanes at most 46.8 ps (all at SS) | `make clock-report`, `runs/23` |
+| Bank-port registers against the clk_core mean | within 30 ps | 11.6 ps (SS), 7.8 (TT), 6.8 (FF) | `make clock-report`, `runs/23` |
+| Clock-pin slew at TT | at most 60 ps (sign-off's bar for the kit) | 39.9 ps flat | `make clock-report`, `runs/23` |
+| Insertion from `clk_core` at SS, flat | 595 ps core, 714 ps divided, mean within 5% | 621.5 ps clk_core, 678.7 ps clk_div2, 689.8 ps clk_div4 | `make clock-report`, `runs/23` |
+| Flat timing across both levels, both modes, SS and FF | no negative slack | pass: `func` setup +1.3 ps at SS, hold +4.3 ps at FF; `shift` hold +18.7 (SS) and +5.5 ps (FF); inside the lanes setup +76.1 ps, hold +6.7 ps | `make flat-timing`, `runs/23` |
+| SLVT share of instances over the engine | at most 32% | 23.37% of 294,306 | `make slvt-share`, `runs/23` |
+| Scan shift through every chain; four-state check after reset | pass | pass: the lane's 8 chains, and the top's 80 | `make scan-shift four-state`, `runs/23` |
+| Transition and fanout | 200 ps data, 80 ps clock paths, fanout 32 | lane pass (sign-off); top data pins within 200 ps (flow report), clock-path slews up to 99.9 ps at SS at four clock-gate and five tree-buffer pins (flow report; sign-off's electrical check passes every item but its 'tool:' row) | `runs/21`, `runs/23` |
 | Lane outline, utilization | 3:2 | 102.276 x 68.850 um | lane sign-off, `runs/21` |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | flow |
 | Static IR drop | 1% lane, 2% top | lane 0.31% | lane sign-off, `runs/21` |
-| Power | lane at most 11.5 mW, engine at most 130 mW (goals); 3 mW a SRAM | lane 9.59 mW; engine within 130 mW by sign-off's goals check on an earlier layout of this RTL, figure not read | `runs/21`, `runs/22` |
+| Power | lane at most 11.5 mW, engine at most 130 mW (goals); 3 mW a SRAM | lane 9.59 mW; engine about 113.1 mW by our sum of the power check's tables (top's own cells 8.94 mW, the SRAMs' Liberty 9.42 mW, 3 mW a SRAM, 9.59 mW a lane); the goals check was not yet judged | `runs/21`, `runs/23` |
 | Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 aligned (bench), 8.97 to 8.98 at every offset (`unaligned_write_rate`) | `runs/22` |
 | Lane size | 24,000 instances (ceiling 48,000) | 19,483 cells from synthesis | lane sign-off, `runs/21` |
-| Top's own logic | 17,000 planned, ceiling 34,000 | 30,942 cells from synthesis | `runs/22` |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top passes | both levels in `make test`, `runs/22` |
-| Mutants | 26 of 30, 14 of 20 control | lane 90% of each set (5 and 19 proved equivalent, `runs/10`); top passes, 14 set aside by rule | both levels in `make test`, `runs/22` |
+| Top's own logic | 17,000 planned, ceiling 34,000 | 31,017 cells from synthesis | `runs/23` |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top passes | both levels in `make test`, `runs/23` |
+| Mutants | 26 of 30, 14 of 20 control | lane 90% of each set (5 and 19 proved equivalent, `runs/10`); top passes, 14 set aside by rule | both levels in `make test`, `runs/23` |
 
 Flat timing is the project's own view across the hierarchy. Its port
 budgets count from the register nearest the mean clock arrival, which lies
@@ -147,7 +151,12 @@ east lanes' clock branches do not track the west ones across corners
 flat timing worse, since the lanes' offsets from the flat reference sum to
 about zero (`runs/18`); flat timing holds `return_data[80]` of lane 3 at
 +0.5 ps with no window for a change under the pad generator's quanta
-(`runs/18`).
+(`runs/18`). On the layout of `runs/23` the flat
+`clk_div2` insertion at SS is 0.4 ps above its band's floor and flat
+`func` setup at SS keeps 1.3 ps on the bank inputs; the bench
+`config_change_region` changes `KEY` and `TARGET_ADDR` one at a time, for
+design-memory packets only and at one `clk_div4` phase of the offer
+(`runs/23`).
 
 ## Releases
 
