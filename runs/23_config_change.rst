@@ -152,27 +152,24 @@ Sign-off
 
 The lane's whole sign-off ran from an empty build folder and ended in
 SIGNOFF PASS with 27 checks. The top's whole sign-off
-(``signoff run signoff/bde.toml --record``) started at 19:55 UTC on the
-final layout. When this record was written it had passed 20 checks: lock,
-size, structure, design, equiv, bench, coverage, gatesim, mutants,
-crossings, rtl, lvs, drc, grid, macros, placement, power, slack, corners
-and ir. Electrical and parasitics fail only on their 'tool:' rows, which
-were tried again in this run and fail as before. The worst slacks in the
-slack check's reports are +13.8 ps of setup (``func``, SS) and +6.3 ps of
-hold (``shift``, FF; +9.0 ps in ``func``). The constraint audit of mode
-``shift`` was still running, so routing, sdc, constrained, exceptions,
-clocks, goals, levels and record were not judged, and the top's rows of
-``runs/signoff.csv`` were not written. The power check's instance table
-gives the top's own cells 8.94 mW and the SRAMs' Liberty 9.42 mW, which
-with 3 mW for each SRAM and 9.59 mW for each lane sums to about 113.1 mW
-(our sum, as in run 22).
+(``signoff run signoff/bde.toml --record``) ran from 19:55 to 23:20 UTC on
+the final layout and ended::
+
+    SIGNOFF OPEN bde (not signed off): 27 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=113.06 period_ns=0.9375 setup_slack_ns=0.013765 hold_slack_ns=0.006318 ...
+
+The two open items are the 'tool:' rows of ``signoff/pending``, tried
+again in this run and failing as before. The top's rows of
+``runs/signoff.csv`` were written from this run (power 160.101 to 113.062
+mW, setup slack 2.9 to 13.8 ps, hold slack 1.0 to 6.3 ps, against release
+1.1's rows).
 
 Not done or not met
 -------------------
 
-* The top's sign-off did not finish within this run (above), so the
-  layout is not signed off, and release 1.2 is not made: no release run in
-  a clean clone, ``make views`` or tag.
+* The top is SIGNOFF OPEN on its two 'tool:' rows, as in release 1.1.
+  Release 1.2 is not made: no release run in a clean clone, ``make views``
+  or tag.
 * Thin margins on the final layout: flat ``clk_div2`` insertion at SS is
   0.4 ps above its band's floor (678.3 ps), and flat ``func`` setup at SS
   keeps 1.3 ps on the bank inputs.

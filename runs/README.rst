@@ -203,7 +203,7 @@ the standard-cell area without fill, taps or macros.
      - not read
    * - `Configuration change at a waiting first beat, and the rebuilt top <23_config_change.rst>`_
      - bde
-     - GDS of the top on the mended RTL; lane whole sign-off SIGNOFF PASS again; top sign-off partly run (constraint audits not finished); project checks
+     - GDS of the top on the mended RTL; lane whole sign-off SIGNOFF PASS again; top whole sign-off SIGNOFF OPEN (27 passed, two 'tool:' rows open); project checks
      - top +13.8 (sign-off's slack check); flat +1.3 (func SS)
      - 0
      - top +6.3 (shift, FF); flat +4.3 (func, FF), +5.5 (shift, FF)

@@ -34,16 +34,12 @@ Only top RTL changed, so the lane's layout is that of run 21.
   mW on the workload against 15.22 mW in release 1.1 (goal: at most 11.5
   mW).
 * The top was laid out again on the RTL of `ad30fda` with the flow of
-  `a990e17` (`runs/23`). Its whole sign-off run had passed
-  20 checks when this was written, slack among them (setup +13.8 ps at SS,
-  hold +6.3 ps at FF in mode `shift`, +9.0 ps in `func`), with drc, lvs,
-  equiv, bench, gatesim, mutants, crossings, power, ir and corners.
-  Electrical and parasitics fail only on their two 'tool:' rows. Its
-  constraint audit of mode `shift` was still running, so routing, sdc,
-  constrained, exceptions, clocks, goals, levels and record were not yet
-  judged. The
-  engine's power sums to about 113.1 mW from the power check's tables
-  (release 1.1: 160.0 mW).
+  `a990e17` (`runs/23`). Its whole sign-off run ends in
+  SIGNOFF OPEN with 27 checks passed, slack among them (setup +13.8 ps at
+  SS, hold +6.3 ps at FF), the record of figures written. The two open
+  items are the 'tool:' rows of `signoff/pending` for parasitics and
+  electrical's port buffers, as in release 1.1. The engine is at 113.06 mW
+  on the workload (release 1.1: 160.1 mW), and the goals check passes.
 * Flat timing passes in both modes at SS and FF, and the clock report
   passes at SS, TT and FF, the top's own crossing pairs included (+65.3
   and -73.3 ps at SS).
@@ -106,8 +102,8 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +56.4 ps (sign-off); top +13.8 ps (sign-off's slack check; flow report +13.7 ps) | lane sign-off `runs/21`; top `runs/23` |
-| Hold at SS and FF | no negative slack | lane +4.8 ps (FF, sign-off); top +6.3 ps (FF, mode `shift`) and +9.0 ps (FF, `func`), sign-off's slack check | same |
+| Setup at SS, 5% OCV, 3% uncertainty | no negative slack | lane +56.4 ps (sign-off); top +13.8 ps (sign-off) | lane sign-off `runs/21`; top `runs/23` |
+| Hold at SS and FF | no negative slack | lane +4.8 ps (FF, sign-off); top +6.3 ps (FF, sign-off) | same |
 | Skew in a domain, flat | at most 100 ps at SS, TT, FF | 82.6 ps (clk_core, SS) | `make clock-report`, `runs/23` |
 | Skew between the two sides of a crossing, flat | at most 100 ps at SS, TT, FF | top's own pairs +65.3 ps clk_core to clk_div2 (12 pairs), -73.3 ps clk_div2 to clk_core (14 pairs); lanes at most 46.8 ps (all at SS) | `make clock-report`, `runs/23` |
 | Bank-port registers against the clk_core mean | within 30 ps | 11.6 ps (SS), 7.8 (TT), 6.8 (FF) | `make clock-report`, `runs/23` |
@@ -120,7 +116,7 @@ Timing is at the SS corner in mode `func` unless a row says otherwise.
 | Lane outline, utilization | 3:2 | 102.276 x 68.850 um | lane sign-off, `runs/21` |
 | Routing layers | lane M1 to M6, top M1 to M7 | lane M2 to M6, top M2 to M7 | flow |
 | Static IR drop | 1% lane, 2% top | lane 0.31% | lane sign-off, `runs/21` |
-| Power | lane at most 11.5 mW, engine at most 130 mW (goals); 3 mW a SRAM | lane 9.59 mW; engine about 113.1 mW by our sum of the power check's tables (top's own cells 8.94 mW, the SRAMs' Liberty 9.42 mW, 3 mW a SRAM, 9.59 mW a lane); the goals check was not yet judged | `runs/21`, `runs/23` |
+| Power | lane at most 11.5 mW, engine at most 130 mW (goals); 3 mW a SRAM | lane 9.59 mW; engine 113.06 mW (sign-off; goals check passes) | `runs/21`, `runs/23` |
 | Sustained 256-byte writes | at most 9.0 `clk_div4` cycles a write | 8.98 aligned (bench), 8.97 to 8.98 at every offset (`unaligned_write_rate`) | `runs/22` |
 | Lane size | 24,000 instances (ceiling 48,000) | 19,483 cells from synthesis | lane sign-off, `runs/21` |
 | Top's own logic | 17,000 planned, ceiling 34,000 | 31,017 cells from synthesis | `runs/23` |
